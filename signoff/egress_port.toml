@@ -1,0 +1,19 @@
+include = "signoff/egress_port.limits.toml"
+design = "designs/egress_port.json"
+
+[files]
+synth = "build/egress_port/synth.v"
+odb = "build/egress_port/final.odb"
+gds = "build/egress_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/egress_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/egress_port.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
