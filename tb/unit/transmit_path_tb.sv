@@ -533,7 +533,7 @@ module transmit_path_tb #(
   endtask
 
   // core reset in mid-traffic
-  // Frames in flight are lost, so the model forgets them and checks only what follows.
+  // Frames in flight are lost. The model forgets them and checks only the frames that follow.
   task automatic core_reset(int length);
     rst_n <= 1'b0;
     rst_slow_n <= 1'b0;
@@ -632,6 +632,28 @@ module transmit_path_tb #(
     end
   end
 
+  // tag margin before the first ICV beat
+  longint tag_cycle;
+  int     tag_margin = 1000;
+  int     sync_tag_margin = 1000;
+
+  always @(posedge clk_1g) begin
+    if (u_dut.u_tag.phase == 3'd5 && u_dut.u_tag.ghash_ready && !u_dut.u_tag.ghash_valid && !u_dut.u_tag.icv_valid) begin
+      tag_cycle = cycle;
+    end
+  end
+
+  always @(posedge clk_250) begin
+    if (rst_n && u_dut.load_beat && u_dut.beat_insert == 3'd3) begin
+      if (int'(cycle - tag_cycle) < tag_margin) begin
+        tag_margin = int'(cycle - tag_cycle);
+      end
+      if (u_dut.u_scheduler.sync && int'(cycle - tag_cycle) < sync_tag_margin) begin
+        sync_tag_margin = int'(cycle - tag_cycle);
+      end
+    end
+  end
+
   // transmit buffer peak
   int fifo_peak = 0;
 
@@ -664,13 +686,15 @@ module transmit_path_tb #(
   int    frames;
   int    expected_tagged;
   int    throughput_length;
+  bit    length_given;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "mix";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("phase=%d", phase)) phase = 0;
     if (!$value$plusargs("frames=%d", frames)) frames = 200;
-    if (!$value$plusargs("length=%d", throughput_length)) throughput_length = 1518;
+    length_given = $value$plusargs("length=%d", throughput_length);
+    if (!length_given) throughput_length = 1518;
     gating = $test$plusargs("gating");
     trace = $test$plusargs("trace");
     tod_jumps = $test$plusargs("jumps");
@@ -704,8 +728,8 @@ module transmit_path_tb #(
       "sync": begin
         for (int n = 0; n < frames; n++) begin
           automatic int format = $urandom_range(0, 2);
-          automatic int length = ($urandom_range(0, 3) == 0) ? $urandom_range(58, 400) : $urandom_range(58, 64);
-          queue_frame(make_frame(length, format != 0, format == 2, $urandom_range(0, 1), 1));
+          automatic int length = ($urandom_range(0, 3) == 0) ? $urandom_range(58, 400) : $urandom_range(58, 96);
+          queue_frame(make_frame(length_given ? throughput_length : length, format != 0, format == 2, $urandom_range(0, 1), 1));
           if ($urandom_range(0, 3) == 0) begin
             queue_frame(make_frame($urandom_range(14, 200), $urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(0, 1), 0));
           end
@@ -782,6 +806,7 @@ module transmit_path_tb #(
                real'((block_total - 1) * 128) / real'(last_block - first_block), block_total - 1, last_block - first_block);
     end
     $display("transmit buffer peak %0d beats", fifo_peak);
+    $display("tag margin %0d cycles, %0d for corrected Sync frames", tag_margin, sync_tag_margin);
     if (dump_file != 0) $fclose(dump_file);
     $display("%s: %0d frames checked, %0d corrected, phase %0d, seed %0d, gating %0d, %0d errors",
              (errors == 0) ? "PASS" : "FAIL", checked, corrected, phase, seed, gating, errors);
