@@ -10,6 +10,7 @@ module bank_writer (
   input  logic [3:0]   stage_bytes,
 
   input  logic         read_request,
+  input  logic         read_priority,
   input  logic [7:0]   read_address,
   output logic         read_grant,
 
@@ -30,7 +31,6 @@ module bank_writer (
   logic [3:0]  read_pointer_next;
   logic [7:0]  write_address;
   logic [7:0]  frame_start;
-  logic        reader_served_last;
   logic [6:0]  push_data_lines;
   logic [3:0]  push_bytes;
 
@@ -44,8 +44,8 @@ module bank_writer (
   assign write_request = stage_pending & !stage_discard;
   assign drop_line = stage_pending & stage_discard;
 
-  // alternate when both want the banks
-  assign read_grant = read_request & (!write_request | !reader_served_last);
+  // writer first unless the read buffer runs low
+  assign read_grant = read_request & (read_priority | !write_request);
   assign write_grant = write_request & !read_grant;
 
   assign read_pointer_next = (read_pointer[2:0] == 3'(STAGE_LINES - 1)) ? {~read_pointer[3], 3'd0} : read_pointer + 4'd1;
@@ -57,16 +57,11 @@ module bank_writer (
       read_pointer <= '0;
       write_address <= '0;
       frame_start <= '0;
-      reader_served_last <= 1'b0;
       bank_enable <= 1'b0;
       push_valid <= 1'b0;
     end else begin
       bank_enable <= read_grant | write_grant;
       push_valid <= write_grant & stage_last;
-
-      if (read_grant | write_grant) begin
-        reader_served_last <= read_grant;
-      end
 
       if (write_grant | drop_line) begin
         read_pointer <= read_pointer_next;

@@ -8,6 +8,7 @@ module frame_reader (
   output logic         pop,
 
   output logic         read_request,
+  output logic         read_priority,
   output logic [7:0]   read_address,
   input  logic         read_grant,
   input  logic [127:0] bank_read_data,
@@ -24,7 +25,14 @@ module frame_reader (
 );
 
   localparam int HEADER_LINES = 5;
-  localparam int BUFFER_LINES = 4;
+  // The pointers wrap by themselves, so the buffer depth must stay a power of two.
+  localparam int BUFFER_LINES = 8;
+  localparam int INDEX_BITS = $clog2(BUFFER_LINES);
+
+  // The reader outranks the writer only while fewer lines than this are claimed. A read takes six
+  // clk_1g cycles from grant to the output register, so two lines in flight still give a line every
+  // three cycles.
+  localparam int LOW_WATER = 2;
 
   logic [2:0]   header_left;
   logic [6:0]   data_left;
@@ -42,10 +50,10 @@ module frame_reader (
   logic [127:0] buffer_data [BUFFER_LINES];
   logic [BUFFER_LINES-1:0] buffer_head;
   logic [BUFFER_LINES-1:0] buffer_last;
-  logic [2:0]   reserve_pointer;
-  logic [2:0]   fill_pointer;
-  logic [2:0]   drain_pointer;
-  logic [2:0]   buffer_claimed;
+  logic [INDEX_BITS:0] reserve_pointer;
+  logic [INDEX_BITS:0] fill_pointer;
+  logic [INDEX_BITS:0] drain_pointer;
+  logic [INDEX_BITS:0] buffer_claimed;
   logic         buffer_ready;
   logic         line_advance;
 
@@ -55,7 +63,8 @@ module frame_reader (
 
   // a line is claimed in the buffer when its read is granted
   assign buffer_claimed = reserve_pointer - drain_pointer;
-  assign read_request = frame_active & (buffer_claimed != 3'(BUFFER_LINES));
+  assign read_request = frame_active & (buffer_claimed != (INDEX_BITS+1)'(BUFFER_LINES));
+  assign read_priority = buffer_claimed < (INDEX_BITS+1)'(LOW_WATER);
   assign read_address = address[7:0];
   assign bank_read_pointer = address;
 
@@ -85,7 +94,7 @@ module frame_reader (
 
       if (read_grant) begin
         address <= address + 9'd1;
-        reserve_pointer <= reserve_pointer + 3'd1;
+        reserve_pointer <= reserve_pointer + 1'b1;
       end
     end
   end
@@ -100,9 +109,9 @@ module frame_reader (
   // read data is registered straight into the buffer
   always_ff @(posedge clk_bank) begin
     if (returned_valid) begin
-      buffer_data[fill_pointer[1:0]] <= bank_read_data;
-      buffer_head[fill_pointer[1:0]] <= returned_head;
-      buffer_last[fill_pointer[1:0]] <= returned_last;
+      buffer_data[fill_pointer[INDEX_BITS-1:0]] <= bank_read_data;
+      buffer_head[fill_pointer[INDEX_BITS-1:0]] <= returned_head;
+      buffer_last[fill_pointer[INDEX_BITS-1:0]] <= returned_last;
     end
   end
 
@@ -110,7 +119,7 @@ module frame_reader (
     if (!rst_n) begin
       fill_pointer <= '0;
     end else if (returned_valid) begin
-      fill_pointer <= fill_pointer + 3'd1;
+      fill_pointer <= fill_pointer + 1'b1;
     end
   end
 
@@ -125,16 +134,16 @@ module frame_reader (
     end else if (line_advance) begin
       line_valid <= buffer_ready;
       if (buffer_ready) begin
-        drain_pointer <= drain_pointer + 3'd1;
+        drain_pointer <= drain_pointer + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk_line) begin
     if (line_advance & buffer_ready) begin
-      line_data <= buffer_data[drain_pointer[1:0]];
-      line_head <= buffer_head[drain_pointer[1:0]];
-      line_last <= buffer_last[drain_pointer[1:0]];
+      line_data <= buffer_data[drain_pointer[INDEX_BITS-1:0]];
+      line_head <= buffer_head[drain_pointer[INDEX_BITS-1:0]];
+      line_last <= buffer_last[drain_pointer[INDEX_BITS-1:0]];
     end
   end
 

@@ -39,6 +39,7 @@ module frame_store (
   logic [3:0]   stage_bytes;
 
   logic         read_request;
+  logic         read_priority;
   logic [7:0]   read_address;
   logic         read_grant;
   logic [8:0]   bank_read_pointer;
@@ -97,6 +98,7 @@ module frame_store (
     .stage_discard       (stage_discard),
     .stage_bytes         (stage_bytes),
     .read_request        (read_request),
+    .read_priority       (read_priority),
     .read_address        (read_address),
     .read_grant          (read_grant),
     .bank_enable         (bank_enable),
@@ -131,6 +133,7 @@ module frame_store (
     .head_length       (head_length),
     .pop               (pop),
     .read_request      (read_request),
+    .read_priority     (read_priority),
     .read_address      (read_address),
     .read_grant        (read_grant),
     .bank_read_data    (bank_read_data),
