@@ -29,7 +29,7 @@ $(BUILD_ROOT)/bench/obj/Vbanteng_tb: $(RTL) $(MACRO_MODELS) $(BENCH)
 bench: bench-build
 	for run in $(BENCH_RUNS); do \
 		timeout 300 $(BUILD_ROOT)/bench/obj/Vbanteng_tb +test=$$run +period_ns=1 > $(BUILD_ROOT)/bench/$$run.log 2>&1 || true; \
-		printf '%-14s %s\n' $$run "$$(tail -1 $(BUILD_ROOT)/bench/$$run.log)"; \
+		printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD_ROOT)/bench/$$run.log | tail -1)"; \
 	done
 
 # reference model against published vectors

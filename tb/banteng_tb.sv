@@ -1101,7 +1101,7 @@ module banteng_tb;
     endtask
 
     static task run_workload();
-      int frames_per_port = 8;
+      int frames_per_port = 9;
       real slowest = 0.0;
       real rate;
       int slowest_port = 0;
