@@ -126,9 +126,19 @@ module stamp_unit #(
   assign base_chunk = {1'b0, base_sum[16*prepare_chunk +: 16]} + {1'b0, base_carry[16*prepare_chunk +: 16]}
                     + {16'd0, prepare_carry && prepare_chunk != 2'd0};
 
+  // Each chunk of base has its own write enable. Yosys turns a variable part-select write into a select with a negative base, which Verilator misreads.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_base
+    for (genvar c = 0; c < 4; c++) begin : g_base_chunk
+      always_ff @(posedge clk) begin
+        if (prepare_stage != 4'd0 && base_slot == SLOT_BITS'(s) && prepare_chunk == 2'(c)) begin
+          base[s][16*c +: 16] <= base_chunk[15:0];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (prepare_stage != 4'd0) begin
-      base[base_slot][16*prepare_chunk +: 16] <= base_chunk[15:0];
       prepare_carry <= base_chunk[16];
     end
   end

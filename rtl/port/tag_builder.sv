@@ -128,12 +128,16 @@ module tag_builder #(
   assign shifted = halves >> (32 * pop_count);
   assign shifted_count = half_count - (form_block ? pop_count : 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (form_block) begin
-      halves <= shifted;
-    end
-    if (read_beat && keep_beat) begin
-      halves[32*shifted_count +: 64] <= feed_data;
+  // A beat lands on two half-words selected by compare. Yosys turns a variable part-select write into a select with a negative base, which Verilator misreads.
+  for (genvar h = 0; h < 6; h++) begin : g_half
+    always_ff @(posedge clk) begin
+      if (read_beat && keep_beat && shifted_count == 3'(h)) begin
+        halves[32*h +: 32] <= feed_data[31:0];
+      end else if (read_beat && keep_beat && {1'b0, shifted_count} + 4'd1 == 4'(h)) begin
+        halves[32*h +: 32] <= feed_data[63:32];
+      end else if (form_block) begin
+        halves[32*h +: 32] <= shifted[32*h +: 32];
+      end
     end
   end
 
