@@ -1,11 +1,9 @@
 {
   "top": "egress_port",
   "files": [
-    "rtl/common/assoc_rf.sv",
     "rtl/common/bank_ram.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
-    "rtl/common/pn_ram.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/port/aes_core.sv",
@@ -46,6 +44,8 @@
   "bench": {
     "top": "banteng_tb",
     "files": [
+      "rtl/common/assoc_rf.sv",
+      "rtl/common/pn_ram.sv",
       "rtl/top/assoc_lookup.sv",
       "rtl/top/banteng.sv",
       "rtl/top/cfg_master.sv",
