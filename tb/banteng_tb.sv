@@ -31,6 +31,8 @@ module banteng_tb;
   localparam int REGISTER_TIMEOUT = 400;
   localparam int HISTORY_DEPTH = 2048;
   localparam real WATCHDOG_NS = 400000.0;
+  localparam real MIN_BLOCK_GBPS = 12.8;
+  localparam int START_LINES = 9;
 
   localparam logic [31:0] ID_VALUE = 32'h4D53_0001;
   localparam logic [31:0] STEP_RESET = 32'h0001_0000;
@@ -75,6 +77,8 @@ module banteng_tb;
     bit one_step = 1;
     logic [31:0] depart_offset = '0;
     logic [31:0] step = '0;
+    real last_beat_time = 0.0;
+    real first_take_time = 0.0;
   endclass
 
   // ports
@@ -704,6 +708,7 @@ module banteng_tb;
         if (beat == 0)
           frame_accepted(item);
       end
+      item.last_beat_time = $realtime;
       fabric_beat = -1;
     endtask
 
@@ -861,6 +866,9 @@ module banteng_tb;
       bit counted = item.accept_epoch == core_reset_epoch;
       int beat = correction_beat(item.protect, item.association.sc);
       int first_difference = -1;
+
+      if (beat_times.size() != 0)
+        item.first_take_time = beat_times[0];
 
       if (corrected && beat_times.size() > beat) begin
         if (!history_at(beat_times[beat] - STAMP_LATENCY * core_period, sample))
@@ -1144,6 +1152,9 @@ module banteng_tb;
       end
       $display("FIGURE block_gbps %0.3f", slowest);
       $display("slowest port %0d", slowest_port);
+      // The figure is printed to three decimals and judged at that precision.
+      if (slowest < MIN_BLOCK_GBPS - 0.0005)
+        fail($sformatf("block_gbps %0.3f on port %0d, below %0.1f Gb/s", slowest, slowest_port, MIN_BLOCK_GBPS));
       check_counters();
     endtask
 
@@ -1187,6 +1198,39 @@ module banteng_tb;
           void'(queue_frame(port, port, 1, random_frame(1518), 0));
       wait_drained();
       check_counters();
+
+      check_start_behind_write();
+      check_counters();
+    endtask
+
+    static function int start_cycles(frame_item item);
+      return $rtoi((item.first_take_time - item.last_beat_time) / core_period + 0.5);
+    endfunction
+
+    // The reader alternates with the writer. A long frame written behind a short one may thus slow the nine lines that
+    // the short frame needs to start (five header lines and eight beats) from one every 2 cycles to one every 4, and
+    // move the start by one tx_clk period.
+    static task check_start_behind_write();
+      frame_item alone;
+      frame_item ahead;
+      int alone_cycles;
+      int ahead_cycles;
+
+      for (int port = 0; port < PORTS; port++) begin
+        alone = queue_frame(port, 0, 0, random_frame(64), 0);
+        wait_drained();
+        ahead = queue_frame(port, 0, 0, random_frame(64), 0);
+        void'(queue_frame(port, 0, 0, random_frame(MAX_FRAME_LENGTH), 0));
+        wait_drained();
+
+        alone_cycles = start_cycles(alone);
+        ahead_cycles = start_cycles(ahead);
+        $display("port %0d: a 64-byte frame starts %0d cycles after its last fabric beat, %0d before a long frame",
+                 port, alone_cycles, ahead_cycles);
+        if (ahead_cycles > alone_cycles + 2 * START_LINES + 4)
+          fail($sformatf("port %0d: a frame waited %0d cycles to start behind the write of the next frame, %0d alone",
+                         port, ahead_cycles, alone_cycles));
+      end
     endtask
 
     static task run_sync();
