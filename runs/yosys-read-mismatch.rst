@@ -22,7 +22,7 @@ was ever written. A twelve-line module shows the same in 62 of 64 writes.
 Fix
 ---
 
-Both writes became per-slot and per-half generate blocks with constant selects (commit after 6615d4d). The transmit
+Both writes became per-slot and per-half generate blocks with constant selects (commit 49fcd5d). The transmit
 unit regression passes 14 of 14 runs with the seven suspect modules replaced by their Yosys netlists, and the top-level
 testbench passes all eleven runs on both the RTL and the flattened Yosys netlist. No other variable-base write is left
 in the RTL.
