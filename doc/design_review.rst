@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work started, against the requirements alone, by working concrete cases through it.
 Each finding below was reproduced on the plan and the plan was changed as stated. A second reading of the plan and the
-requirements added the findings R2-1 to R2-5. The last column names the testbench run (``+test=NAME`` of the top-level
-testbench), the model or the flow report that covers the finding. Where the coverage is not in place yet, the row says so.
+requirements added the findings R2-1 to R2-5. The last column names the run of the top-level testbench (``+test=NAME``)
+or the protocol model that covers the finding. Where a check has not been run yet, the row says so.
 
 Serious findings
 ----------------
@@ -42,7 +42,8 @@ Serious findings
        writes itself.
      - Bridge model (``make model``) with a reset of either side in every state. ``resets``: ``reg_rst_n`` pulsed at its
        minimum length in each ``clk_reg`` cycle of an enable transfer under traffic, then key and packet-number writes to
-       that association in the first cycle after reset, expecting ``reg_err``.
+       that association in the first cycle after reset, expecting ``reg_err`` exactly when the association reads
+       enabled.
    * - DR-05
      - ``tx_tready`` held low for one cycle at the start of a queued Sync slid the frame by four cycles after the
        sample, giving a 20-cycle latency.
@@ -52,10 +53,10 @@ Serious findings
        and an assertion on the MAC rule.
    * - DR-06
      - Legal frames of 49 to 59 bytes, among them a 58-byte Sync, were dropped as runts.
-     - Only frames under 14 bytes are dropped. After a frame of one to three fabric beats the ingress holds
-       ``fab_tready`` low until four cycles after its first beat.
-     - ``short``: 17-, 33-, 56-, 58- and 59-byte frames and a 58-byte Sync back to back on one association, checking
-       delivery, packet-number order and the stamp.
+     - Only frames under 14 bytes are dropped. The ingress takes no next first beat until the previous frame's ninth
+       header word has been sent or the frame has been dropped, so lookups are at least 6 cycles apart.
+     - ``short``: 14- to 59-byte frames and a 58-byte Sync back to back on one association, checking delivery,
+       packet-number order and the stamp.
    * - DR-07
      - A frame longer than a bank never got a queue entry, so its partition and then the shared fabric stream stopped.
      - Frames over 1,522 bytes are cut, passed on marked for discard, and the rest is dropped and counted.
@@ -63,26 +64,26 @@ Serious findings
    * - DR-08
      - Gate enables that power up at 0 kept their registers unclocked through a synchronous reset.
      - Every root clock gate is held open while its domain is in reset.
-     - ``resets``: reset from a random start state, ``tx_tvalid`` low in reset and no frame afterwards. Gate-level runs
-       from random starts by the sign-off gate simulation.
+     - ``resets``: reset from a random start state, ``tx_tvalid`` low in reset and no frame afterwards. The same check
+       on the gate-level netlist from random starts is not run yet.
    * - DR-09
      - The latency was counted inside the partition, one ``tx_clk`` cycle and two time-bus registers short.
      - The latency is defined at the ports, and the capture is placed 14 cycles before the MAC takes the beat.
-     - Every run with Sync frames prints ``FIGURE stamp_cycles`` measured at the ports.
+     - ``sync`` and every other run with one-step Syncs, printing ``FIGURE stamp_cycles`` measured at the ports.
    * - DR-10
      - A gate-enable register clocked ahead of the tree made a path with about 220 ps of skew.
      - The enable register sits on an ordinary leaf and drives the gate directly.
-     - Skew per domain and gate-enable setup at SS on the routed partition. Not run yet: the partition has been
-       carried through placement only.
+     - Skew per domain and gate-enable setup at SS on the routed partition. Not run yet.
    * - DR-11
      - With the register files in the north band, about 405 east-west nets crossed a cut of about 460 tracks.
      - The register files stand in the channels between partitions, and the band keeps every horizontal layer.
-     - Top-level global route after macro placement with no overflow. See R2-5 for the channel arrangement.
+     - A top-level global route after macro placement with no overflow. Not run yet. See R2-5 for the channel
+       arrangement.
    * - DR-12
      - Idle power was about 17% of full load, because the top and the partitions' ingress ran free.
      - Root gates at the top for staging, lookup and header builder, and in each partition for ingress capture and
        parser.
-     - ``idle`` and ``workload`` runs compared on the final netlist. Not run yet: needs the final netlist.
+     - The ``idle`` and ``workload`` runs compared on the final netlist by the project's power script. Not run yet.
 
 Minor findings
 --------------
@@ -99,11 +100,14 @@ Minor findings
      - A packet-number bypass could never fire, because lookups four cycles apart never overlap a three-cycle
        read-modify-write.
      - No bypass and no stall.
-     - Packet-number pipeline model (``make model``).
+     - Packet-number pipeline model (``make model``). ``short``: frames of one and two fabric beats back to back on
+       one association.
    * - DR-14
      - Counting frame data, a 1,518-byte frame gives 12.65 Gb/s even at one block every ten cycles.
-     - ``block_gbps`` counts AES blocks, tag masks included, over the slowest port's first to last block.
-     - ``workload``.
+     - ``block_gbps`` counts AES blocks, tag masks included, on each port over a window of nine frames, from the last
+       beat of the first to the last beat of the ninth, so both ends fall on the same SecTAG format. The slowest port
+       gives the figure.
+     - ``workload``, which fails below the goal of 12.8 Gb/s.
    * - DR-15
      - Loading a fixed divider count at an arbitrary phase can shorten a ``tx_clk`` high phase.
      - The count is applied only at a phase where it lengthens the cycle.
@@ -111,11 +115,11 @@ Minor findings
    * - DR-16
      - The example sizes missed the utilization targets.
      - Sizes are derived from the first synthesis with scan flops counted apart.
-     - The floorplan check run by the flow.
+     - The project's floorplan check after the first synthesis. Not run yet.
    * - DR-17
      - Registering ``test_mode`` or ``scan_en`` at the boundary would break shift.
      - Both are exempt from the boundary-register rule.
-     - Scan shift simulation through every chain. Not run yet: chains are stitched after placement.
+     - The scan shift simulation through every chain. Not run yet, because chains are stitched after placement.
 
 Second reading
 --------------
@@ -133,7 +137,8 @@ Second reading
        an association write can see it before the write enable does, so a live association's key is overwritten.
      - Two plain registers follow each reset synchronizer, and every synchronous reset is taken from the second, so
        assertion also reaches the logic only at a clock edge. The minimum reset length includes them.
-     - ``resets``: resets asserted in each cycle of a key write. By construction in the ``reset_sync`` wrapper.
+     - By construction in the ``reset_sync`` wrapper. ``resets`` asserts each reset in each ``clk_reg`` cycle of an
+       enable transfer. Resets in each cycle of a key write are not run yet.
    * - R2-2
      - A 1,554-byte frame is sent gapless at 16 Gb/s to a MAC with a 10 Gb/s line, which then holds about 580 bytes.
      - The MAC is specified with a store of at least 600 bytes and fixed latency from first beat to line. It keeps
@@ -155,4 +160,4 @@ Second reading
        12 um channel.
      - The seven top-level macros and the lookup stand in one column between ports 1 and 2, and the other two
        channels are narrow.
-     - Top-level floorplan check and global route.
+     - The top-level floorplan check and global route. Not run yet.

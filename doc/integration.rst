@@ -91,7 +91,9 @@ Enabling an association
 4. Write ``ASSOC_CTRL[i]`` with XPN, SC, ES, SCB, AN and bit 0 set.
 
 Each write in steps 2 and 3 is refused with ``reg_err`` if the association is enabled, and every core write is refused
-while the core domain is in reset. Repeat the sequence after such a refusal. A key change for running traffic uses a
+while the core domain is in reset. Repeat the sequence from step 1 after such a refusal. The read in step 1 is then the
+core-domain access that *Banteng-MSEC interface*, section "Concurrent requests", requires before a packet number is
+written after ``reg_rst_n`` or after a refusal caused by a core reset. A key change for running traffic uses a
 second association index with the next AN. It is enabled first, the fabric is switched to the new index, and the old
 association is disabled afterwards.
 

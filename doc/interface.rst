@@ -486,8 +486,14 @@ Register-domain registers are answered on ``clk_reg``. Core-domain registers pas
 level handshake on ``clk_1g`` with held address and data. The register unit keeps its own view of the core reset,
 synchronized from ``core_rst_n`` on ``clk_reg``. The view falls at the second ``clk_reg`` edge after ``core_rst_n``
 falls and rises at the fourth after it rises. While it is low, core-domain requests and key-word writes are answered
-with ``reg_err`` without waiting for the core. A request that has entered the bridge when the view falls is answered
-with ``reg_err`` then.
+with ``reg_err`` without waiting for the core.
+
+A request in flight when ``core_rst_n`` falls is answered by the fourth ``clk_reg`` edge after the fall. An answer that
+the core had already sent towards ``clk_reg`` before its reset can still raise ``reg_ack`` without ``reg_err`` at the
+third edge or earlier, and a host that samples ``reg_ack`` at the edge after it rises sees that answer at the fourth
+edge. A ``reg_ack`` raised at the fourth edge carries ``reg_err``, so such a host sees a refusal from the fifth edge
+on. A request refused in this window may still have taken effect in the core, as stated under "Concurrent
+requests".
 
 Register map
 ------------
@@ -841,8 +847,9 @@ Concurrent requests
    * - Counter read and a counted event
      - The read returns the count before or after the event. The order is free.
    * - Bank writer and frame reader
-     - They alternate when both want the banks. A line is read only after its frame is queued and written again only
-       after it is read, so the order is free.
+     - The writer takes the banks, unless fewer than two lines of the reader's buffer are claimed, and then the reader
+       does. A line is read only after its frame is queued and written again only after it is read, so the order is
+       free.
    * - Any access while the core domain is in reset
      - Core-domain requests and key-word writes are answered with ``reg_err`` while the register unit's view of the
        core reset is low. Register-domain registers are served. ``fab_tready``, ``fab_port_ready`` and every
@@ -854,9 +861,13 @@ Concurrent requests
        the answer, then both sides of the bridge return to idle. A request still held high when the reset ends is
        served again from the start. A write that reached the core may thus take effect twice, with the same result.
    * - ``core_rst_n`` asserted during a transfer
-     - The register unit answers the request with ``reg_err`` and both sides return to idle. A request that the core
-       executed before the reset may have taken effect, a packet-number write included, and the core does not take
-       the same request again after its reset.
+     - The register unit answers the request with ``reg_err``, unless the core's answer was already on its way as
+       stated under "Register port", and both sides return to idle. A request refused this way may have taken effect
+       if the core executed it before the reset, a packet-number write included. The core does not take the same
+       request again after its reset.
+   * - Packet-number write after ``reg_rst_n``, or after a ``reg_err`` caused by a core reset
+     - Software completes one core-domain access before it writes a packet number. A request abandoned or refused
+       around the reset can then no longer take effect after the packet-number write and rewind the number.
 
 Resets
 ------

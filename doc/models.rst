@@ -95,14 +95,16 @@ Both models were run with two threads.
      - below 1 s
      - register access waits too long
 
-The pipeline's bounds are tight: a register-side packet-number access waits at most one cycle for a
+The pipeline's bounds are tight. A register-side packet-number access waits at most one cycle for a
 free memory cycle, and a disable is acknowledged at most four cycles after its command cycle. Four
-cycles between lookups leave one cycle of margin.
+cycles between lookups leave one cycle of margin. The ingress keeps lookups at least six cycles
+apart, which the model's spacing of at least four includes.
 
 Findings and decisions
 ----------------------
 
-Each counterexample below led to a decision, and each is a testbench case.
+Each counterexample below led to a decision, and each is a case of the named run of the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -114,39 +116,44 @@ Each counterexample below led to a decision, and each is a testbench case.
        register side starts the next request while the core still sees the old one high.
      - The request synchronizer has no reset. After a core reset the core side takes a request
        only after it has seen ``reg_req`` low.
-     - Pulse ``core_rst_n`` in each ``clk_1g`` cycle of a transfer and after the acknowledge is
-       taken, then read a packet number and compare it.
+     - ``resets``: ``core_rst_n`` at its minimum length in each ``clk_reg`` cycle of an
+       ``ASSOC_CTRL`` enable transfer, alone and with ``reg_rst_n``, then a key
+       write and a packet-number write to that association.
    * - A transfer refused because of a core reset is still executed after the reset, and its
        acknowledge comes after the register side has dropped the request.
      - The register side leaves its release state only with the acknowledge low and the core
        reset view ended. A core-domain access refused around a core reset may have taken effect.
-     - Core reset while an enable waits in the ``clk_1g`` synchronizer, then read ``ASSOC_CTRL``
-       and write a key word, expecting ``reg_err`` exactly when it reads enabled.
+     - ``resets``: the same sweep, which includes a core reset while the enable waits in the
+       ``clk_1g`` synchronizer. The key write must get ``reg_err`` exactly when ``ASSOC_CTRL``
+       then reads enabled.
    * - The register side misses a short core reset and waits for an answer that never comes.
      - The ``clk_reg`` view comes from a reset synchronizer on the core's raw reset, so every core
        reset is seen for at least two ``clk_reg`` cycles.
-     - Core reset pulse of one ``clk_1g`` cycle during a transfer, expecting an answer.
+     - ``resets``: the same sweep with the minimum core reset of two ``clk_1g`` cycles, each
+       request answered within the testbench's time limit.
    * - A request abandoned by ``reg_rst_n`` enables an association after the reset. A
        packet-number write sent before a later core reset is accepted after it and rewinds the
        number under the same key.
      - After ``reg_rst_n``, or after ``reg_err`` caused by a core reset, software completes one
        core-domain access before it writes a packet number.
-     - ``reg_rst_n`` in each ``clk_reg`` cycle of an enable under traffic, then a key write and a
-       packet-number write to that association in the first cycle after reset.
+     - ``resets``: ``reg_rst_n`` in each ``clk_reg`` cycle of an enable under traffic, then a key
+       write and a packet-number write to that association in the first cycle after reset.
    * - With a reset shorter than the request synchronizer, the core never sees ``reg_req`` low and
        answers the old request to the new one.
      - The register side is held in reset for at least two ``clk_reg`` cycles by its reset
        synchronizer, far longer than ``clk_1g`` needs.
-     - ``reg_rst_n`` at its minimum length in each cycle of a transfer, then a packet-number read
-       of another association in the first cycle after reset.
+     - ``resets``: the same ``reg_rst_n`` sweep at the minimum length, each access after it
+       answered for itself.
    * - After a core reset the register side may change the held address and data while ``clk_1g``
        still sees the previous request high.
      - The core captures held data only on a low-to-high change it has seen.
-     - Covered by the same core reset sweep. A capture of changing data is a metastability
-       effect and does not show in RTL simulation.
+     - ``resets``: the core reset sweep. A capture of changing data is a metastability effect
+       and does not show in RTL simulation.
    * - Lookups two cycles apart read the memory in the cycle in which the previous lookup writes.
-     - Four cycles between lookups, as planned, with one cycle of margin.
-     - Frames of one to three beats back to back on one association.
+     - At least four cycles between lookups, with one cycle of margin. The ingress gives at
+       least six, because a next first beat waits for the previous frame's ninth header word or
+       its drop.
+     - ``short``: frames of one and two fabric beats back to back on one association.
 
 Running
 -------

@@ -294,7 +294,7 @@ Port partition
    * - Frame reader
      - ``frame_reader``
      - ``clk_bank``, ``clk_ingress``
-     - Reads five header lines and the data lines of each frame into a four-line buffer, alternating with the writer
+     - Reads five header lines and the data lines of each frame into an eight-line ``clk_1g`` buffer
    * - Parser
      - ``frame_parser``
      - ``clk_parser``
@@ -339,11 +339,15 @@ Frame store
 ~~~~~~~~~~~
 
 The banks are written and read on ``clk_500`` (``clk_bank``). A 128-bit line is stored at one address in both banks,
-bytes 0 to 7 in the low bank and bytes 8 to 15 in the high bank. The writer and the reader alternate when both want the
-banks. A frame's queue entry is pushed when its last line is written, and the reader frees the frame's
-lines one by one as it reads them. A line is therefore never read before it is written, and never written again
-before it is read. A cut frame's lines are written and then given back by rewinding the write address to the frame's
-start.
+bytes 0 to 7 in the low bank and bytes 8 to 15 in the high bank. The banks take one line per ``clk_500`` cycle, which
+equals the rate of an ingress burst, so the writer has priority when both want the banks. The reader takes the banks
+first only while fewer than two lines of its buffer are claimed, a line being claimed from the grant of its read until
+it passes to the reader's output register. A read takes six ``clk_1g`` cycles from the grant to that register, so two
+claimed lines still give the transmit side a line every three cycles. The buffer holds eight lines on ``clk_1g``.
+
+A frame's queue entry is pushed when its last line is written, and the reader frees the frame's lines one by one as it
+reads them. A line is therefore never read before it is written, and never written again before it is read. A cut
+frame's lines are written and then given back by rewinding the write address to the frame's start.
 
 A partition holds 256 lines, 4 KB. A maximum-size frame needs 5 header lines and 96 data lines (1,522 bytes), 101 in
 all, which is the claim made at its first header word. The staging holds 12 words, and ``ing_ready`` is computed with
@@ -514,10 +518,17 @@ that is 352 bytes or 44 beats, and a 1,522-byte frame gives the same, which the 
 A frame also starts only on a ``tx_tready`` registered high at a ``tx_clk`` edge at which no beat was offered. The edge
 that takes ``tx_tlast`` therefore never starts the next frame, and at least two idle ``tx_clk`` cycles separate frames.
 
-The sustained workload measures ``block_gbps`` as the AES blocks of the slowest port, tag masks included, times 128
-bits, over the time from its first to its last block. The top feeds the four ports over one 64-bit word a cycle. A
-1,518-byte frame takes 190 data words and 10 header words, 200 cycles, against 960 cycles of cipher time at its port, so
-the four ports need 800 of every 960 cycles of the ingress.
+The top feeds the four ports over one 64-bit word a cycle. A 1,522-byte frame takes 191 data words and 10 header
+words, 201 cycles, against 960 cycles of cipher time at its port, so four ports need 804 of every 960 cycles of the
+ingress. A partition must therefore take its burst at the full word rate, which is why the bank writer has priority
+over the frame reader.
+
+``block_gbps`` is measured by the sustained workload, which sends nine 1,522-byte protected frames to every port, the
+two SecTAG formats alternating on each port. The window of a port runs from the MAC taking the last beat of its first
+frame to the MAC taking the last beat of its ninth, so both ends fall on frames of the same format. The AES blocks of
+frames two to nine, data blocks and tag masks, times 128 bits over the window give the port's rate, and
+``block_gbps`` is the lowest of the four. The cipher runs at exactly one block every ten cycles, so a port whose
+cipher is never idle reads exactly 12.8 Gb/s.
 
 Test and scan
 -------------
@@ -633,16 +644,22 @@ RTL's author. It is self-checking against the reference model and has the follow
      - Content
    * - ``mixed``
      - Protected and unprotected frames of every length modulo 16 up to 1,522 bytes on all ports, back-to-back
-       1,518-byte frames, ``tx_tvalid`` asserted high from first beat to ``tx_tlast``
+       1,518-byte frames, ``tx_tvalid`` asserted high from first beat to ``tx_tlast``. A last phase sends a 64-byte
+       unprotected frame to each port alone and then with a 1,522-byte frame to the same port behind it. Counted from
+       its last fabric beat to the MAC taking its first beat, the second 64-byte frame may start at most 22 cycles
+       later than the first. The bound allows two more cycles for each of the nine lines that the frame needs before
+       it starts (five header lines and four data lines) and one ``tx_clk`` period.
    * - ``sync``
      - One-step Syncs in every format mixed with other frames, a MAC that delays ``tx_tready`` by 0 to 3 cycles, exact
        correctionField and ICV
    * - ``short``
-     - 17-, 33-, 56-, 58- and 59-byte frames and a 58-byte Sync back to back on one association
+     - Frames of 14 to 59 bytes, among them 17, 33, 56, 58 and 59 bytes, and a 58-byte Sync back to back on one
+       association, with 1- and 13-byte runts between them
    * - ``oversize``
      - A 4,100-byte frame to port 0, then frames to ports 1 to 3 and port 0
    * - ``fabric_reset``
-     - Core reset in mid-frame, a frame closed by a new first beat
+     - Core reset in mid-frame and on a held first beat, beats without the first-beat flag after a reset, a frame
+       closed by a new first beat
    * - ``resets``
      - Each reset alone and both together at minimum length, from a random state, in mid-traffic, in each cycle of a
        bridge transfer and at each divider phase, with an access in the first cycle after each reset
@@ -654,11 +671,12 @@ RTL's author. It is self-checking against the reference model and has the follow
    * - ``mac_line``
      - A MAC model with a 10 Gb/s line and a 600-byte store
    * - ``workload``
-     - Maximum-size frames back to back on every port, activity for power
+     - Nine 1,522-byte frames back to back on every port, ``block_gbps`` as defined in section "Throughput and the
+       start rule" and failing below its goal, activity for power
    * - ``idle``
      - No frames with time running, activity for idle power
 
 Each run with one-step Syncs prints ``FIGURE stamp_cycles`` measured at the ports and fails if it differs between
-frames or across resets. The workload prints ``FIGURE block_gbps``. The sign-off goals are a ``block_gbps`` of at least
-12.8, a ``stamp_cycles`` of at most 16 and a spread of 0 across runs. The idle ratio is computed by the project's power
+frames or across resets. The workload prints ``FIGURE block_gbps`` to three decimals. The sign-off goals are a
+``block_gbps`` of at least 12.8 at that precision, a ``stamp_cycles`` of at most 16 and a spread of 0 across runs. The idle ratio is computed by the project's power
 script from the ``idle`` and ``workload`` activity on the final netlist.

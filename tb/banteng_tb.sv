@@ -1207,9 +1207,8 @@ module banteng_tb;
       return $rtoi((item.first_take_time - item.last_beat_time) / core_period + 0.5);
     endfunction
 
-    // The reader alternates with the writer. A long frame written behind a short one may thus slow the nine lines that
-    // the short frame needs to start (five header lines and eight beats) from one every 2 cycles to one every 4, and
-    // move the start by one tx_clk period.
+    // a long frame written behind a short one may slow the nine lines that the short frame needs to start (five header
+    // lines and eight beats) to the specified one line every 4 cycles, which moves the start by one tx_clk period more
     static task check_start_behind_write();
       frame_item alone;
       frame_item ahead;
