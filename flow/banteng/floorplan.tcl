@@ -1,0 +1,135 @@
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+
+read_verilog $build_dir/synth.v
+link_design $level
+set block [ord::get_db_block]
+
+# own area from the netlist, with each flop counted as its scan twin
+set own_area 0.0
+set flop_count 0
+set partitions {}
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master getName] in $hardened_blocks} {
+    lappend partitions [$inst getName]
+  } elseif {[$master getName] eq $flop_cell} {
+    incr flop_count
+  } else {
+    set own_area [expr {$own_area + $area}]
+    if {[$master isBlock]} {
+      lappend memories $inst
+    }
+  }
+}
+set own_area [expr {$own_area + $flop_count * $scan_flop_area}]
+set partitions [lsort -dictionary $partitions]
+set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [expr {[$partition_master getWidth] / 1000.0}]
+set partition_height [expr {[$partition_master getHeight] / 1000.0}]
+
+# twice as wide as tall, with the level's own cells at the target utilization outside the partitions
+set partition_area [expr {[llength $partitions] * $partition_width * $partition_height}]
+set core_height [expr {sqrt(($own_area / $target_utilization + $partition_area) / $die_aspect)}]
+set core_height [expr {ceil($core_height / 0.27) * 0.27}]
+set core_width [expr {ceil($core_height * $die_aspect / 0.216) * 0.216}]
+set channel [expr {($core_width - [llength $partitions] * $partition_width - $macro_column) / 2.0}]
+set band [expr {$core_height - $partition_height - $transmit_strip}]
+utl::info FLW 30 [format "own cells and memories %.1f um2: core %.3f x %.3f um, channels %.2f um, band %.2f um" \
+  $own_area $core_width $core_height $channel $band]
+if {$channel < 2 * $macro_halo || $channel >= 12.0 || $band < 10.0} {
+  utl::error FLW 31 "partitions of $partition_width x $partition_height um do not fit this core"
+}
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# partitions in port order along the south edge, the memory column between ports 1 and 2
+set x $core_margin
+set y [expr {$core_margin + $transmit_strip}]
+set column_x 0
+foreach name $partitions gap [list $channel $macro_column $channel 0] {
+  place_macro -macro_name $name -orientation R0 -exact -location [list $x $y]
+  if {$gap == $macro_column} {
+    set column_x [expr {$x + $partition_width}]
+  }
+  set x [expr {$x + $partition_width + $gap}]
+}
+
+# One solid stack at the centre of the column: the packet-number memory at the north end and the
+# association register files below it in abutting pairs, pins facing the logic on either side.
+set column_center [expr {$column_x + $macro_column / 2.0}]
+set y [expr {$core_margin + $core_height}]
+set files {}
+foreach inst $memories {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+    set y [expr {$y - [[$inst getMaster] getHeight] / 1000.0}]
+    place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list [expr {$column_center - $width / 2.0}] $y]
+  } else {
+    lappend files [$inst getName]
+  }
+}
+foreach {west east} [lsort -dictionary $files] {
+  set master [[$block findInst $west] getMaster]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set y [expr {$y - [$master getHeight] / 1000.0}]
+  place_macro -macro_name $west -orientation R0 -exact -location [list [expr {$column_center - $width}] $y]
+  place_macro -macro_name $east -orientation MY -exact -location [list $column_center $y]
+}
+check_macros
+
+# pins: fabric and time north, register and scan west, each transmit port below its partition
+set sides {}
+foreach bterm [$block getBTerms] {
+  dict lappend sides [pin_side [$bterm getName]] [$bterm getName]
+}
+set_io_pin_constraint -pin_names [lsort -dictionary [dict get $sides north]] -region top:* -group -order
+set_io_pin_constraint -pin_names [lsort -dictionary [dict get $sides west]] -region left:* -group -order
+foreach name $partitions {
+  regexp {(\d+)$} $name -> port
+  set box [[$block findInst $name] getBBox]
+  set_io_pin_constraint -pin_names [lsort -dictionary [lsearch -all -inline [dict get $sides south] tx${port}_*]] \
+    -region bottom:[expr {[$box xMin] / 1000.0}]-[expr {[$box xMax] / 1000.0}] -group -order
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+replace_scan_flops scan_en
+
+set ::env(TAP_CELL_NAME) $tap_cell
+set ::env(MACRO_ROWS_HALO_X) $macro_halo
+set ::env(MACRO_ROWS_HALO_Y) $macro_halo
+source $platform_dir/openRoad/tapcell.tcl
+
+# power grid: the partitions' M6 pins and the memories' M4 pins joined by M7 and M5 straps
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 8.64 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the deck wants 45 nm between M6 and M7 cuts, wider than pdngen's default array
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeram7_128x64} -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+define_pdn_grid -name partitions -macro -cells $hardened_blocks
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+check_supplies
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,103 @@
+# Every warning that an SDC raises (an object or a clock that matches nothing) stops the flow.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-\d+\].*$} $log warning]} {
+    utl::error FLW 1 "$file: $warning"
+  }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and generated clocks. An output port that
+# carries a forwarded clock is no data endpoint and is left out.
+proc check_constraints {report} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set findings {}
+  foreach line [split $log \n] {
+    set item [string trim $line]
+    if {$item eq "" || [regexp {^Warning: There (is|are) } $item] || $item in $clock_ports} continue
+    lappend findings $item
+  }
+  set file [open $report w]
+  puts $file $log
+  close $file
+  if {[llength $findings]} {
+    utl::error FLW 2 "check_setup is not clean ([lrange $findings 0 2] ...), see $report"
+  }
+}
+
+proc check_supplies {} {
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::warn FLW 3 "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr missing
+      }
+    }
+  }
+  if {$missing} {
+    utl::error FLW 4 "$missing supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      utl::error FLW 5 "$net grid has unconnected instances"
+    }
+  }
+}
+
+# macros inside the core, on the site grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      utl::error FLW 6 "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 7 "$name lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        utl::error FLW 8 "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+}
+
+# worst and total negative slack of each clock's path group
+proc report_clock_slack {report} {
+  set file [open $report w]
+  puts $file [format "%-10s %10s %12s %10s %10s" clock setup_wns_ps setup_tns_ps hold_wns_ps failing]
+  foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+    set total 0.0
+    set failing 0
+    set worst ""
+    foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set slack [get_property $path slack]
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    set worst_paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+    set worst [expr {[llength $worst_paths] ? [get_property [lindex $worst_paths 0] slack] : "none"}]
+    set hold_paths [find_timing_paths -path_group $clock -path_delay min -group_path_count 1]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : "none"}]
+    puts $file [format "%-10s %10s %12.1f %10s %10d" $clock $worst $total $hold $failing]
+  }
+  close $file
+  puts [exec cat $report]
+}

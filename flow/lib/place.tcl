@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+
+read_db $build_dir/floorplan.odb
+read_constraints constraints/$level.func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+set start [clock seconds]
+global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+
+utl::info FLW 40 "global placement took [expr {[clock seconds] - $start}] s"
+
+stitch_scan_chains $chain_count $chain_first_port $build_dir/scan_chains.tsv
+detailed_placement
+write_db $build_dir/placed.odb
+write_verilog $build_dir/placed.v
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+check_constraints $build_dir/check_setup.rpt
+report_clock_slack $build_dir/place_slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  > $build_dir/place_paths.rpt
+report_design_area

@@ -1,0 +1,218 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/placed.odb"}]
+source flow/lib/kit.tcl
+source flow/$level/setup.tcl
+
+# targets of the floorplan
+set plan {
+  egress_port {utilization 0.58 top_layer M6 chains 8}
+  banteng {utilization 0.52 top_layer M7 chains 4}
+}
+set misses 0
+proc miss {text} {
+  global misses
+  puts "MISS $text"
+  incr misses
+}
+
+foreach {name value} [list utilization $target_utilization top_layer $top_routing_layer \
+                        chains $chain_count] {
+  if {[dict get $plan $level $name] != $value} {
+    miss "setting $name is $value, the plan says [dict get $plan $level $name]"
+  }
+}
+if {$supply_pin_layer ne [dict get $plan $level top_layer]} {
+  miss "supply pins on $supply_pin_layer"
+}
+
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set dbu [$tech getDbUnitsPerMicron]
+set top_routing_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+
+# utilization, with scan flops counted at their planned area
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set used [expr {$used + $area}]
+  } elseif {[string match SDFH* [$master getName]]} {
+    set used [expr {$used + $scan_flop_area}]
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    set used [expr {$used + $area}]
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {$level eq "banteng"} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "egress_port"} {
+      set box [$inst getBBox]
+      set core_area [expr {$core_area - double([$box dx]) * [$box dy] / $dbu / $dbu}]
+      set used [expr {$used - double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+  }
+}
+set utilization [expr {$used / $core_area}]
+puts [format "utilization %.3f (target %.2f)" $utilization $target_utilization]
+if {abs($utilization - $target_utilization) > 0.03} {
+  miss [format "utilization %.3f is more than 3 points from %.2f" $utilization $target_utilization]
+}
+
+# macros: orientation, flush corners and keep-outs
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    set west [expr {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]}]
+    set expected [expr {$west ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $expected} {
+      miss "$name is [$inst getOrient], its pins must face inwards ($expected)"
+    }
+    if {[$box yMax] != [$core yMax] || ($west ? [$box xMin] != [$core xMin] : [$box xMax] != [$core xMax])} {
+      miss "$name is not flush with the core's northern corner"
+    }
+  }
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set cell [$other getBBox]
+    if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+        [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+      miss "[$other getName] lies in the keep-out of $name"
+      break
+    }
+  }
+}
+
+# pin sides and layers
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] > $top_routing_level} {
+        miss "$name is on [$layer getName], above $top_routing_layer"
+      }
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {[$layer getName] ne $supply_pin_layer} {
+          miss "supply pin $name is on [$layer getName]"
+        }
+        continue
+      }
+      set side [expr {[$shape yMax] == [$die yMax] ? "north" : [$shape yMin] == [$die yMin] ? "south" :
+                      [$shape xMin] == [$die xMin] ? "west" : [$shape xMax] == [$die xMax] ? "east" : "inside"}]
+      set expected [pin_side $name]
+      if {$side ne $expected} {
+        miss "$name is on the $side edge, planned $expected"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing_level} {
+        miss "[$net getName] has a strap on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+
+# scan chains, as recorded and as connected through any buffers that repair added
+proc root_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set chain_file $build_dir/scan_chains.tsv
+set file [open $chain_file]
+gets $file
+set chains {}
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] chain position instance cell domain
+  dict lappend chains $chain [list $instance $cell $domain]
+}
+close $file
+if {[dict size $chains] != $chain_count} {
+  miss "[dict size $chains] scan chains, planned $chain_count"
+}
+set chained {}
+set lengths {}
+dict for {chain elements} $chains {
+  set port [expr {$chain_first_port + $chain}]
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set domain ""
+  set length 0
+  foreach element $elements {
+    lassign $element instance cell element_domain
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      miss "chain $chain: $instance is not in the design"
+      break
+    }
+    dict set chained $instance 1
+    set input [expr {[string match SDFH* $cell] ? "SI" : [string match DLL* $cell] ? "D" : "A"}]
+    if {[root_net [[$inst findITerm $input] getNet]] ne [root_net $net]} {
+      miss "chain $chain: $instance/$input is not driven by the element before it"
+      break
+    }
+    if {[string match SDFH* $cell]} {
+      if {$domain ne "" && $element_domain ne $domain} {
+        miss "chain $chain changes clock domain at $instance without a lockup latch"
+      }
+      if {[regexp {meta} $instance] && [lindex $elements end-1] eq $element} {
+        miss "chain $chain ends on the synchronizer stage $instance"
+      }
+      set domain $element_domain
+      incr length
+    } elseif {[string match DLL* $cell]} {
+      set domain ""
+    }
+    set net [[$inst findITerm [expr {[string match SDFH* $cell] ? "QN" : [string match DLL* $cell] ? "Q" : "Y"}]] getNet]
+  }
+  if {[root_net [[$block findBTerm "scan_out\[$port\]"] getNet]] ne [root_net $net]} {
+    miss "chain $chain does not end on scan_out\[$port\]"
+  }
+  lappend lengths $length
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] && ![dict exists $chained [$inst getName]]} {
+    miss "scan flop [$inst getName] is in no chain"
+  }
+  if {[string match DFFHQN* $master]} {
+    miss "[$inst getName] is a flop without scan"
+  }
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  miss "chain lengths differ: $lengths"
+}
+puts "scan chains of [join $lengths {, }] flops"
+
+if {$misses} {
+  puts "FLOORPLAN CHECK FAILED: $misses misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
