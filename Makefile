@@ -14,7 +14,7 @@ VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lin
 
 include flow/flow.mk
 
-.PHONY: all bench bench-build model-check unit model lint ci ci-function ci-flow ci-early clean
+.PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top clean
 
 all: bench
 
@@ -49,3 +49,28 @@ lint:
 
 clean:
 	rm -rf $(BUILD_ROOT)/bench $(BUILD_ROOT)/model_check
+
+# continuous integration: function checks, the partition through global placement, constraints at both levels
+CI_OUT := $(BUILD_ROOT)/ci
+
+ci:
+	$(MAKE) -j 3 ci-function ci-flow ci-top
+
+ci-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/egress_port.toml --only lock,design,bench -j 2 --out $(CI_OUT)/egress_port-function
+	signoff run signoff/banteng.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/banteng-function
+
+ci-flow: place-egress_port
+	$(MAKE) check-floorplan-egress_port
+	$(MAKE) check-floorplan-fails
+	signoff run signoff/egress_port.toml --early $(BUILD_ROOT)/egress_port/placed.odb -j 2 --out $(CI_OUT)/egress_port-early
+
+ci-top: synth-banteng
+	signoff run signoff/banteng.toml --early $(BUILD_ROOT)/banteng/synth.v -j 2 --out $(CI_OUT)/banteng-early
+
+# layout picture of the placed partition for the documents
+picture-egress_port: $(BUILD_ROOT)/egress_port/placed.odb
+	echo "read_db $<; write_def $(BUILD_ROOT)/egress_port/placed.def" > $(BUILD_ROOT)/egress_port/write_def.tcl
+	timeout 600 openroad -no_init -exit $(BUILD_ROOT)/egress_port/write_def.tcl > /dev/null
+	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/egress_port/placed.def doc/images/egress_port_placed.png

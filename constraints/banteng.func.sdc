@@ -71,8 +71,17 @@ foreach port {0 1 2 3} {
   set_input_delay -clock tx${port}_clk -min 0 [get_ports tx${port}_tready]
 }
 
+# The partitions' timing model launches and captures the transmit port on clk_1g, while the registers
+# behind it run on clk_250 in step with the forwarded clock. Each transfer therefore gets the whole
+# transmit period, and its hold check stays on the common edge.
+set_multicycle_path -setup -start 4 -from [get_clocks clk_1g] -to [get_clocks tx*_clk]
+set_multicycle_path -hold -start 3 -from [get_clocks clk_1g] -to [get_clocks tx*_clk]
+set_multicycle_path -setup -end 4 -from [get_clocks tx*_clk] -to [get_clocks clk_1g]
+set_multicycle_path -hold -end 3 -from [get_clocks tx*_clk] -to [get_clocks clk_1g]
+
 # raw resets: asserted at any time, released through each domain's reset synchronizer
 set_max_delay 1000 -from [get_ports core_rst_n]
+# the register reset is released through its own synchronizer on clk_reg
 set_max_delay 10000 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 

@@ -32,3 +32,24 @@ name = "egress_port"
 lef = "build/egress_port/egress_port.lef"
 gds = "build/egress_port/final.gds"
 lib = { slow = "build/egress_port/egress_port_slow.lib", fast = "build/egress_port/egress_port_fast.lib", typical = "build/egress_port/egress_port_typical.lib" }
+
+# scan ports in functional mode hold their shift values, as the partitions' do
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+optional = true
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
