@@ -1,0 +1,72 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - bench, first integration
+     - 4813941
+     - banteng
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-throughput.rst
+   * - mutant check, Yosys-read design
+     - 4813941
+     - banteng
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - yosys-read-mismatch.rst
+   * - mutant check
+     - 49fcd5d
+     - banteng
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutant-survivors.rst
+   * - place, ABC target 700 ps
+     - a69b360 (flow before commit)
+     - egress_port
+     - global placement
+     - -154 (clk_1g)
+     - -12,248
+     - -8.7
+     - not routed
+     - not run
+     - 10,920 (synthesis)
+     - egress_port-place.rst
+   * - place
+     - a69b360
+     - egress_port
+     - global placement
+     - -26 (clk_1g)
+     - -396
+     - -8.7
+     - not routed
+     - not run
+     - 11,837 (placed)
+     - egress_port-place.rst
