@@ -3,7 +3,8 @@ Surviving mutants
 
 ``signoff run signoff/banteng.toml --only mutants`` at commit 49fcd5d passed both bars, in 497 s on six cores, with
 five survivors. The testbench was then strengthened (commit 8d9d128), and each survivor was simulated again with the new
-testbench. The full mutant check was not repeated after that change.
+testbench. The check run in CI at commit 2f80962 passed again, in 632 s, with the four survivors below it and mutant 106
+caught.
 
 .. list-table::
    :header-rows: 1

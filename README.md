@@ -22,7 +22,7 @@ Figures from the run named in the last column; runs/ holds the records.
 | Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload`, 8d9d128 |
 | Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run, spread 0 | bench, all eleven runs, 8d9d128 |
 | Top-level testbench | passes | 11 of 11 runs pass, 2.6 s | `signoff --only lock,design,bench`, 8d9d128 |
-| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 5 survivors (one since caught) | `signoff --only mutants`, 49fcd5d |
+| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 4 survivors | `signoff --only mutants` in CI, 2f80962 |
 | Partition cells, GHASH digit 32 | about 27,000 | 74,051 (11,385 flops) | synthesis, a69b360 |
 | Partition cells, GHASH digit 64 | | 83,055 | synthesis, a69b360 |
 | Top cells (partitions apart) | about 14,000 | 15,454 (3,764 flops) | synthesis, 2f80962 |
