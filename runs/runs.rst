@@ -70,3 +70,14 @@ Runs
      - not run
      - 11,837 (placed)
      - egress_port-place.rst
+   * - CI, clean checkout, empty HOME
+     - 2f80962
+     - both
+     - global placement (egress_port), synthesis (banteng)
+     - -26 (clk_1g)
+     - -396
+     - -8.7
+     - not routed
+     - not run
+     - 11,837 (placed)
+     - 26 minutes, exit 0; mutants PASS with four survivors
