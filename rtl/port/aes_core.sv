@@ -10,6 +10,8 @@ module aes_core (
 );
 
   logic         busy;
+  logic [3:0]   state_idle;
+  logic [3:0]   key_idle;
   logic         final_round;
   logic [3:0]   round;
   logic [7:0]   rcon;
@@ -33,9 +35,14 @@ module aes_core (
   assign ready = !busy;
 
   // round input select
-  assign state_in = start ? (block_in ^ key) : state;
-  assign key_in = start ? key : round_key;
-  assign rcon_in = start ? 8'h01 : rcon;
+  // The select follows copies of the idle flag, not start. This holds because start is only given while ready, and an
+  // idle core loads its round registers on start alone. Each copy drives one column, and keep stops their merging.
+  for (genvar column = 0; column < 4; column++) begin : g_input_select
+    assign state_in[32*column +: 32] = state_idle[column] ? (block_in[32*column +: 32] ^ key[32*column +: 32]) : state[32*column +: 32];
+    assign key_in[32*column +: 32] = key_idle[column] ? key[32*column +: 32] : round_key[32*column +: 32];
+  end
+
+  assign rcon_in = key_idle[3] ? 8'h01 : rcon;
 
   // key expansion
   logic [31:0] rotated_word;
@@ -114,6 +121,29 @@ module aes_core (
         busy <= 1'b1;
       end else if (final_round) begin
         busy <= 1'b0;
+      end
+    end
+  end
+
+  // idle copies
+  for (genvar column = 0; column < 4; column++) begin : g_idle
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state_idle[column] <= 1'b1;
+      end else if (start) begin
+        state_idle[column] <= 1'b0;
+      end else if (final_round) begin
+        state_idle[column] <= 1'b1;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        key_idle[column] <= 1'b1;
+      end else if (start) begin
+        key_idle[column] <= 1'b0;
+      end else if (final_round) begin
+        key_idle[column] <= 1'b1;
       end
     end
   end

@@ -15,12 +15,16 @@ module ghash_unit #(
   localparam int STEPS = 128 / DIGIT;
   localparam int WIDE = 128 + DIGIT;
   localparam int LAST_STEP = STEPS - 1;
+  localparam int COPIES = 4;
+  localparam int DIGIT_SLICE = DIGIT / COPIES;
+  localparam int BASE_SLICE = 128 / COPIES;
 
-  if (DIGIT * STEPS != 128 || STEPS < 2) begin : g_digit_check
-    $error("ghash_unit: DIGIT must divide 128 and be at most 64");
+  if (DIGIT * STEPS != 128 || STEPS < 2 || DIGIT_SLICE * COPIES != DIGIT) begin : g_digit_check
+    $error("ghash_unit: DIGIT must divide 128, be a multiple of 4 and be at most 64");
   end
 
   logic                     load;
+  logic [COPIES-1:0]        select_busy;
   logic [$clog2(STEPS)-1:0] step;
   logic [WIDE-1:0]          accumulator;
   logic [127:0]             operand;
@@ -53,8 +57,15 @@ module ghash_unit #(
 
   // step operands
   assign absorbed = (clear ? 128'd0 : reduced) ^ reflect(in_block);
-  assign digit = busy ? operand[127 -: DIGIT] : absorbed[127 -: DIGIT];
-  assign base = busy ? reduced : 128'd0;
+
+  // Copies of busy steer the digit and base selects a slice each, so the control flop does not carry the whole fan-out.
+  // Keep on busy and on each copy stops synthesis from merging them back.
+  for (genvar slice = 0; slice < COPIES; slice++) begin : g_select
+    localparam int DIGIT_LOW = 128 - DIGIT + slice * DIGIT_SLICE;
+
+    assign digit[slice*DIGIT_SLICE +: DIGIT_SLICE] = select_busy[slice] ? operand[DIGIT_LOW +: DIGIT_SLICE] : absorbed[DIGIT_LOW +: DIGIT_SLICE];
+    assign base[slice*BASE_SLICE +: BASE_SLICE] = select_busy[slice] ? reduced[slice*BASE_SLICE +: BASE_SLICE] : '0;
+  end
 
   // base times x^DIGIT plus digit times h
   for (genvar bit_index = 0; bit_index < WIDE; bit_index++) begin : g_column
@@ -86,13 +97,26 @@ module ghash_unit #(
   end
 
   // step control
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (load) begin
       busy <= 1'b1;
     end else if (clear || step == LAST_STEP[$bits(step)-1:0]) begin
       busy <= 1'b0;
+    end
+  end
+
+  // busy copies
+  for (genvar slice = 0; slice < COPIES; slice++) begin : g_busy
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_busy[slice] <= 1'b0;
+      end else if (load) begin
+        select_busy[slice] <= 1'b1;
+      end else if (clear || step == LAST_STEP[$bits(step)-1:0]) begin
+        select_busy[slice] <= 1'b0;
+      end
     end
   end
 

@@ -69,7 +69,6 @@ module tag_builder #(
   logic [127:0]         tag;
   logic [3:0]           icv_offset;
   logic [191:0]         window;
-  logic                 first_block;
 
   function automatic logic [127:0] byte_reverse(input logic [127:0] value);
     for (int i = 0; i < 16; i++) begin
@@ -225,13 +224,21 @@ module tag_builder #(
 
   always_ff @(posedge clk) begin
     if (form_block) begin
-      first_block <= phase == PHASE_AAD_FIRST;
       ghash_block <= (phase == PHASE_LENGTH) ? length_block : byte_reverse(block_bytes);
     end
   end
 
-  // The unit clears its accumulator whenever clear is high. Clear is therefore sent only with the first block.
-  assign ghash_clear = ghash_valid && first_block;
+  // The unit clears its accumulator whenever clear is high, so clear goes only with the first block and drops with its
+  // valid. It is a flop of its own to keep the and gate off the path into the multiplier.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ghash_clear <= 1'b0;
+    end else if (form_block) begin
+      ghash_clear <= phase == PHASE_AAD_FIRST;
+    end else if (ghash_ready) begin
+      ghash_clear <= 1'b0;
+    end
+  end
 
   // tag into the ICV window
   assign tag = byte_reverse(ghash_y ^ slot_tag_mask[slot]);
