@@ -9,12 +9,13 @@ OPENROAD := timeout 3600 openroad -no_init -exit -threads $(THREADS)
 flow_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) OUTPUT_DIR=$(BUILD_ROOT)/$(1) FLOW_DIR=$(FLOW_DIR) \
 	THREADS=$(THREADS) ABC_DELAY=$(ABC_DELAY) GHASH_DIGIT=$(GHASH_DIGIT) TMPDIR=/tmp
 
-.PHONY: check-floorplan-fails
-.PRECIOUS: $(BUILD_ROOT)/%/synth.v $(BUILD_ROOT)/%/floorplan.odb $(BUILD_ROOT)/%/placed.odb
+.PHONY: check-floorplan-fails abstract-egress_port
+.PRECIOUS: $(BUILD_ROOT)/%/synth.v $(BUILD_ROOT)/%/floorplan.odb $(BUILD_ROOT)/%/placed.odb $(BUILD_ROOT)/%/global_route.odb
 
 synth-%: $(BUILD_ROOT)/%/synth.v ;
 floorplan-%: $(BUILD_ROOT)/%/floorplan.odb ;
 place-%: $(BUILD_ROOT)/%/placed.odb ;
+route-%: $(BUILD_ROOT)/%/global_route.odb ;
 
 $(BUILD_ROOT)/%/synth.v: $(RTL_FILES) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/kit.tcl flow/%/setup.tcl
 	mkdir -p $(@D)
@@ -32,6 +33,27 @@ $(BUILD_ROOT)/%/placed.odb: $(BUILD_ROOT)/%/floorplan.odb constraints/%.func.sdc
 		|| (grep -E 'ERROR|FLW' $(@D)/place.log; mv -f $@ $(@D)/placed.failed.odb; exit 1)
 	$(call flow_env,$*) MODE=shift $(OPENROAD) -log $(@D)/check_shift.log flow/lib/check_mode.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/check_shift.log; mv -f $@ $(@D)/placed.failed.odb; exit 1)
+
+$(BUILD_ROOT)/%/global_route.odb: $(BUILD_ROOT)/%/placed.odb flow/lib/global_route.tcl
+	$(call flow_env,$*) $(OPENROAD) -log $(@D)/global_route.log flow/lib/global_route.tcl > /dev/null \
+		|| (grep -E 'ERROR|FLW' $(@D)/global_route.log; exit 1)
+	grep -E 'FLW-005' $(@D)/global_route.log
+
+# partition abstract for the top
+PARTITION_VIEWS := $(foreach corner,SS TT FF,$(BUILD_ROOT)/egress_port/egress_port.$(corner).lib)
+
+abstract-egress_port: $(BUILD_ROOT)/egress_port/egress_port.lef $(PARTITION_VIEWS)
+
+$(BUILD_ROOT)/egress_port/egress_port.lef: $(BUILD_ROOT)/egress_port/placed.odb flow/lib/abstract.tcl
+	$(call flow_env,egress_port) $(OPENROAD) -log $(@D)/abstract.log flow/lib/abstract.tcl > /dev/null \
+		|| (grep -E 'ERROR|FLW' $(@D)/abstract.log; exit 1)
+
+# one corner a session, since with several loaded every view takes the slow clock-to-output
+$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(BUILD_ROOT)/egress_port/placed.odb constraints/egress_port.view.sdc flow/lib/timing_view.tcl
+	$(call flow_env,egress_port) CORNER=$* $(OPENROAD) -log $(@D)/timing_view.$*.log flow/lib/timing_view.tcl > /dev/null \
+		|| (grep -E 'ERROR|FLW' $(@D)/timing_view.$*.log; exit 1)
+
+$(BUILD_ROOT)/banteng/floorplan.odb: $(BUILD_ROOT)/egress_port/egress_port.lef $(PARTITION_VIEWS)
 
 check-floorplan-%: $(BUILD_ROOT)/%/placed.odb
 	$(call flow_env,$*) timeout 600 openroad -no_init -exit -no_splash -log $(BUILD_ROOT)/$*/check_floorplan.log \

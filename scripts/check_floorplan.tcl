@@ -7,7 +7,7 @@ source flow/$level/setup.tcl
 # targets of the floorplan
 set plan {
   egress_port {utilization 0.58 top_layer M6 chains 8}
-  banteng {utilization 0.52 top_layer M7 chains 4}
+  banteng {utilization 0.31 top_layer M7 chains 4}
 }
 set misses 0
 proc miss {text} {
@@ -54,8 +54,8 @@ if {$level eq "banteng"} {
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "egress_port"} {
       set box [$inst getBBox]
-      set core_area [expr {$core_area - double([$box dx]) * [$box dy] / $dbu / $dbu}]
-      set used [expr {$used - double([$box dx]) * [$box dy] / $dbu / $dbu}]
+      set core_area [expr {$core_area - double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+      set used [expr {$used - double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
     }
   }
 }

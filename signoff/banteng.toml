@@ -31,7 +31,7 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "egress_port"
 lef = "build/egress_port/egress_port.lef"
 gds = "build/egress_port/final.gds"
-lib = { slow = "build/egress_port/egress_port_slow.lib", fast = "build/egress_port/egress_port_fast.lib", typical = "build/egress_port/egress_port_typical.lib" }
+lib = { slow = "build/egress_port/egress_port.SS.lib", fast = "build/egress_port/egress_port.FF.lib", typical = "build/egress_port/egress_port.TT.lib" }
 
 # scan ports in functional mode hold their shift values, as the partitions' do
 [[timing.port]]

@@ -31,15 +31,25 @@ set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
 set partition_width [expr {[$partition_master getWidth] / 1000.0}]
 set partition_height [expr {[$partition_master getHeight] / 1000.0}]
 
-# twice as wide as tall, with the level's own cells at the target utilization outside the partitions
+# The partitions' row sets the width, with each narrow channel two keep-outs wide, and the core is
+# twice as wide as tall. The level's own cells then fill less of it than a core sized for them would.
+# Each partition's origin sits on the M5 pitch, so that its pins fall on the top's tracks.
+set pitch 0.048
+set x [expr {ceil($core_margin / $pitch) * $pitch}]
+set partition_x {}
+foreach name $partitions gap [list [expr {2 * $macro_halo}] $macro_column [expr {2 * $macro_halo}] 0] {
+  lappend partition_x $x
+  set x [expr {ceil(($x + $partition_width + $gap) / $pitch - 1e-6) * $pitch}]
+}
+set east_edge [expr {[lindex $partition_x end] + $partition_width}]
+set core_width [expr {ceil(($east_edge - $core_margin) / 0.216 - 1e-6) * 0.216}]
+set core_height [expr {ceil($core_width / $die_aspect / 0.27) * 0.27}]
 set partition_area [expr {[llength $partitions] * $partition_width * $partition_height}]
-set core_height [expr {sqrt(($own_area / $target_utilization + $partition_area) / $die_aspect)}]
-set core_height [expr {ceil($core_height / 0.27) * 0.27}]
-set core_width [expr {ceil($core_height * $die_aspect / 0.216) * 0.216}]
-set channel [expr {($core_width - [llength $partitions] * $partition_width - $macro_column) / 2.0}]
+set channel [expr {[lindex $partition_x 1] - [lindex $partition_x 0] - $partition_width}]
 set band [expr {$core_height - $partition_height - $transmit_strip}]
-utl::info FLW 30 [format "own cells and memories %.1f um2: core %.3f x %.3f um, channels %.2f um, band %.2f um" \
-  $own_area $core_width $core_height $channel $band]
+set utilization [expr {$own_area / ($core_width * $core_height - $partition_area)}]
+utl::info FLW 30 [format "own cells and memories %.1f um2: core %.3f x %.3f um, channels %.3f um, band %.2f um, utilization %.3f" \
+  $own_area $core_width $core_height $channel $band $utilization]
 if {$channel < 2 * $macro_halo || $channel >= 12.0 || $band < 10.0} {
   utl::error FLW 31 "partitions of $partition_width x $partition_height um do not fit this core"
 }
@@ -52,16 +62,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # partitions in port order along the south edge, the memory column between ports 1 and 2
-set x $core_margin
 set y [expr {$core_margin + $transmit_strip}]
-set column_x 0
-foreach name $partitions gap [list $channel $macro_column $channel 0] {
+foreach name $partitions x $partition_x {
   place_macro -macro_name $name -orientation R0 -exact -location [list $x $y]
-  if {$gap == $macro_column} {
-    set column_x [expr {$x + $partition_width}]
-  }
-  set x [expr {$x + $partition_width + $gap}]
 }
+set column_x [expr {[lindex $partition_x 1] + $partition_width}]
+set macro_column [expr {[lindex $partition_x 2] - $column_x}]
 
 # One solid stack at the centre of the column: the packet-number memory at the north end and the
 # association register files below it in abutting pairs, pins facing the logic on either side.

@@ -1,12 +1,12 @@
 set hardened_blocks {egress_port}
 set top_routing_layer M7
 set supply_pin_layer M7
-set target_utilization 0.52
+set target_utilization 0.31
 set die_aspect 2.0
 set macro_halo 2.0
 set chain_count 4
 set chain_first_port 32
-set placement_density 0.60
+set placement_density 0.45
 
 proc pin_side {name} {
   if {[regexp {^tx[0-3]_} $name]} {

@@ -2,6 +2,7 @@ source [file dirname [info script]]/kit.tcl
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
@@ -11,11 +12,11 @@ source $::env(FLOW_DIR)/$level/setup.tcl
 set block_libraries {}
 set block_lefs {}
 foreach name $hardened_blocks {
-  lappend block_libraries [file dirname $build_dir]/$name/$name.lib
+  lappend block_libraries [file dirname $build_dir]/$name/$name.$corner.lib
   lappend block_lefs [file dirname $build_dir]/$name/$name.lef
 }
 
-foreach library [concat [cell_libraries SS] $macro_libraries $block_libraries] {
+foreach library [concat [cell_libraries $corner] $macro_libraries $block_libraries] {
   read_liberty $library
 }
 read_lef $technology_lef
