@@ -73,7 +73,8 @@ foreach port {0 1 2 3} {
 
 # The partitions' timing model launches and captures the transmit port on clk_1g, while the registers
 # behind it run on clk_250 in step with the forwarded clock. Each transfer therefore gets the whole
-# transmit period, and its hold check stays on the common edge.
+# transmit period, and its hold check stays on the common edge. The testbench asserts that the transmit
+# outputs change only at a tx_clk rising edge.
 set_multicycle_path -setup -start 4 -from [get_clocks clk_1g] -to [get_clocks tx*_clk]
 set_multicycle_path -hold -start 3 -from [get_clocks clk_1g] -to [get_clocks tx*_clk]
 set_multicycle_path -setup -end 4 -from [get_clocks tx*_clk] -to [get_clocks clk_1g]

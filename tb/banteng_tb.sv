@@ -2030,6 +2030,15 @@ module banteng_tb;
       if (checks_on && $realtime - last_edge > 8.0 * core_period)
         procedures::fail($sformatf("tx%0d_clk stopped", port));
     end
+
+    // The top times the transmit outputs over a whole tx_clk period from clk_1g, so they may change only at a
+    // tx_clk rising edge. A change in the same time step may be seen before or after that edge's event.
+    always @(tx_valid[port], tx_data[port], tx_keep[port], tx_last[port]) begin
+      real since_rise;
+      since_rise = $realtime - last_rise;
+      if (checks_on && last_rise >= 0.0 && since_rise > 0.5 * core_period && since_rise < 4.0 * core_period - 0.01)
+        procedures::fail($sformatf("tx%0d outputs changed %0.3f ns after a tx_clk rise", port, since_rise));
+    end
   end
 
   // main
