@@ -549,9 +549,9 @@ The top is twice as wide as it is tall. The four partitions stand in one row alo
 0 at the west. Each partition's transmit pins face the top's own transmit pins directly below it, across a strip of top
 rows holding the transmit port buffers. The top's logic lies in a band along the north edge under the fabric and time
 pins. The six association register files, the packet-number macro and the lookup stand in one column between ports 1
-and 2, at the middle of the band. The register files stand upright in pairs, two of 8.36 um side by side matching the
-packet-number macro's 16.72 um, so the column's macros are 3 x 33.6 + 21.6 = 122.4 um tall and fit beside a partition.
-The other two channels between partitions are plain and under 12 um wide. The band keeps every horizontal layer for
+and 2, at the middle of the band. The packet-number macro stands at the column's north end and the register files below it in abutting upright pairs, so
+the column's macros are 3 x 33.6 + 21.6 = 122.4 um tall and fit beside a partition. The other two channels between
+partitions are plain and 4 um wide. The band keeps every horizontal layer for
 the east-west buses to the partitions. The register and scan pins are on the west edge.
 
 Partition arrangement
@@ -570,14 +570,38 @@ top. Sizes follow from the first synthesis, counting each flop as a scan flop of
 cells. The partition core is (other cells + 0.36 x flops + 2 x 702.2) / 0.58 um\ :sup:`2`, with height over width 148 /
 72, on a 1.08 um margin. The floorplan script computes it from the netlist.
 
-The first estimate of 7,000 flops and 20,000 other cells gives about 10,600 um\ :sup:`2`, for example 72 x
-148 um. Four such partitions take 42,600 um\ :sup:`2` of a 320 x 160 um die, leaving 8,600 um\ :sup:`2`. At 52% the
-top's cells and macros may use 4,460 um\ :sup:`2`, of which the seven macros take 2,047 um\ :sup:`2`
-(6 x 280.9 + 361.2), leaving 2,410 um\ :sup:`2` for the top's 14,000 cells, about 0.17 um\ :sup:`2` a cell with flops.
-Across the die, four partitions of 72 um leave 32 um, of which the macro column takes 20.72 um (16.72 um and two
-2 um halos), leaving about 11 um for the two plain channels. The row is therefore tight, and the die is recomputed from
-the partition footprint of the first synthesis. The band's routing is checked by a global route before the floorplan
-is accepted.
+The first estimate of 7,000 flops and 20,000 other cells gave about 10,600 um\ :sup:`2` a partition and a
+320 x 160 um die. The first synthesis of the full design is far larger: 74,051 cells with 11,385 flops in a partition,
+which gives a core of 99.36 x 204.39 um at 58% and a footprint of 101.52 x 206.55 um with its margins.
+
+The top's core is then set by the row of partitions, not by its utilization target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Four partition footprints
+     - 83,875 um\ :sup:`2`
+   * - Plain channels (two 2 um keep-outs on the M5 pitch)
+     - 4.032 um
+   * - Macro column between ports 1 and 2
+     - 29.04 um
+   * - Transmit strip below the partitions
+     - 2.7 um
+   * - North band
+     - 12.42 um
+   * - Core
+     - 443.232 x 221.67 um, aspect 1.99
+   * - Top cells and macros (flops at 0.36 um\ :sup:`2`)
+     - 4,560 um\ :sup:`2`, of which the seven macros take 1,994 um\ :sup:`2`
+   * - Top utilization
+     - 31.7%
+
+The specification's 52% would need a core of about 92,600 um\ :sup:`2`, 430.4 x 215.2 um at 2:1, which is narrower
+than the four partitions and the macro column. Even with partitions abutting, a band of 10 um forces a width of
+438.5 um and 36.8%. The top is therefore held to 31.7%, and the 52% target stays open. The band's routing is checked by
+a global route before the floorplan is accepted.
 
 Clock tree
 ----------

@@ -81,3 +81,14 @@ Runs
      - not run
      - 11,837 (placed)
      - 26 minutes, exit 0; mutants PASS with four survivors
+   * - place and global route, by hand
+     - 4b51d12
+     - banteng
+     - global route
+     - -1,219 (clk_1g, placed)
+     - -698,800
+     - -8.6
+     - 84,086
+     - not run
+     - 3,553 (own cells, placed)
+     - banteng-place.rst

@@ -33,7 +33,9 @@ Figures from the run named in the last column; runs/ holds the records.
 | SLVT share of partition cells | at most 32% | 10.6% | synthesis, a69b360 |
 | Idle over full-load standard-cell power | at most 15% | not measured | |
 | Clock skew, insertion, IR drop, DRC, LVS | see the specification | not run (no clock tree or routing yet) | |
-| Top utilization and aspect ratio | 52%, 2:1 | not reached, see Status | |
+| Top utilization and aspect ratio | 52%, 2:1 | 31.7%, 1.99 (52% needs a core narrower than the partitions) | top floorplan, 4b51d12 |
+| clk_1g setup at SS, placed top (partitions by their slow view) | 0 ps | WNS -1,219 ps, 1,063 endpoints | runs/banteng-place.rst, 4b51d12 |
+| Top global route overflow (DR-11 band) | none | 84,086 in all, 1,091 congested gcells in the band | runs/banteng-place.rst, 4b51d12 |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. Both settings are far above the planned
 27,000 cells. The largest parts are the AES core with twenty table S-boxes built for depth (about 14,000 cells), the
@@ -45,9 +47,10 @@ frame slots (1,917 flops).
 - Function: the testbench passes all eleven runs on the RTL and on the design as Yosys reads it. The stamp latency is
   16 cycles in every run and the workload reaches 12.8 Gb/s with the AES cores never idle.
 - Layout: `egress_port` is placed with scan chains (8 chains of 1,423 flops, lockup latches where a chain changes
-  domain). Setup misses by 26 ps on clk_1g, on the paths from the tag builder's block valid into the GHASH digit
-  multiply and from the cipher control's start into the AES round select. The top is synthesized, and its floorplan
-  cannot meet both 2:1 and 52% with partitions of this size.
+  domain). The top is placed on the partition's abstract with four chains, but misses clk_1g by 1,219 ps in the
+  association lookup's control and does not route: the west register and scan pins beside port 0 send their nets
+  over the partition. The top's core is set by the row of partitions, so 52% top utilization cannot be met with
+  partitions of this size.
 - Not run yet: clock tree, routing, GDS, the full `signoff run` of either level, gate-level simulation, power, IR drop,
   the scan shift simulation and the four-state simulation.
 - Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
