@@ -2,7 +2,8 @@ banteng through global route
 ============================
 
 The top was floorplanned on the placed partition's abstract (commit 4b51d12): a LEF with supply pins on M6 and one
-Liberty view a corner, each written in its own session. The core is 443.232 x 221.67 um, set by the row of partitions,
+Liberty view a corner, each written in its own session. That partition had been placed with an intermediate state of the select-splitting
+change of commit d30aeb8, at +17 ps on clk_1g. The core is 443.232 x 221.67 um, set by the row of partitions,
 at 31.7% top utilization (the arithmetic is in the specification's floorplan sizes). The placement and global route
 below were run by hand with the committed scripts, in a scratch folder, because a make target would have rebuilt the
 partition first.

@@ -29,3 +29,19 @@ shift-mode ``repair_design`` now builds the scan-enable tree (484 buffers), and 
 
 ``signoff run signoff/egress_port.toml --early build/egress_port/placed.odb`` passed lock, placement, exceptions,
 constrained and sdc. Clock tree, hold repair and routing were not run.
+
+After the select controls were split (commit d30aeb8), the CI run on a clean checkout at 4b51d12 placed the partition
+again (global placement 953 s, 24 minutes for all of CI):
+
+.. code-block:: text
+
+   Design area 11813 um^2 58% utilization.
+   clock      setup_wns_ps setup_tns_ps hold_wns_ps    failing
+   clk_1g      23.015978          0.0  -8.663031          0
+   clk_250     63.047234          0.0  57.474468          0
+   clk_500    108.925034          0.0  56.393646          0
+   tx_clk     1947.291626          0.0  85.557335          0
+   scan chains of 1424, 1425, 1424, 1425, 1425, 1424, 1425, 1425 flops
+
+Synthesis gave 74,317 cells with 11,397 flops. Every clock meets setup at placement; hold is still to be repaired after
+the clock tree. Shift mode reads +3,183 ps.

@@ -92,3 +92,14 @@ Runs
      - not run
      - 3,553 (own cells, placed)
      - banteng-place.rst
+   * - CI, clean checkout, empty HOME
+     - 4b51d12
+     - both
+     - global placement (egress_port), synthesis (banteng)
+     - +23 (clk_1g)
+     - 0
+     - -8.7
+     - not routed
+     - not run
+     - 11,813 (placed)
+     - 24 minutes, exit 0; egress_port-place.rst

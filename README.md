@@ -9,7 +9,7 @@ the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz cloc
 
 <img src="doc/images/egress_port_placed.png" width="160" alt="egress_port after global placement: the two banks in the northern corners">
 
-The picture shows `egress_port` after global placement (99.4 x 204.4 um core), with its two banks in the northern
+The picture shows `egress_port` after global placement at a69b360 (99.4 x 204.4 um core), with its two banks in the northern
 corners. The design is **not signed off**: both levels stop at global placement, and the full sign-off run has not been
 made. What is open is listed under Status.
 
@@ -19,17 +19,18 @@ Figures from the run named in the last column; runs/ holds the records.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload`, 8d9d128 |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run, spread 0 | bench, all eleven runs, 8d9d128 |
-| Top-level testbench | passes | 11 of 11 runs pass, 2.6 s | `signoff --only lock,design,bench`, 8d9d128 |
-| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 4 survivors | `signoff --only mutants` in CI, 2f80962 |
-| Partition cells, GHASH digit 32 | about 27,000 | 74,051 (11,385 flops) | synthesis, a69b360 |
+| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload` in CI, 4b51d12 |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run, spread 0 | bench, all eleven runs in CI, 4b51d12 |
+| Top-level testbench | passes | 11 of 11 runs pass, 2.6 s | `signoff --only lock,design,bench` in CI, 4b51d12 |
+| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 4 survivors | `signoff --only mutants` in CI, 4b51d12 |
+| Partition cells, GHASH digit 32 | about 27,000 | 74,317 (11,397 flops) | synthesis in CI, 4b51d12 |
 | Partition cells, GHASH digit 64 | | 83,055 | synthesis, a69b360 |
 | Top cells (partitions apart) | about 14,000 | 15,454 (3,764 flops) | synthesis, 2f80962 |
-| Partition utilization | 58% | 58.4% | floorplan check, a69b360 |
-| clk_1g setup at SS, placed partition (ideal clocks, OCV and uncertainty in) | 0 ps | WNS -26 ps, TNS -396 ps, 37 endpoints | `place-egress_port`, a69b360 |
-| clk_500 / clk_250 / tx_clk setup, placed partition | 0 ps | +145 / +98 / +1895 ps | `place-egress_port`, a69b360 |
-| Shift mode setup, placed partition | 0 ps | +2973 ps | `place-egress_port`, a69b360 |
+| Partition utilization | 58% | 58.3% | floorplan check in CI, 4b51d12 |
+| clk_1g setup at SS, placed partition (ideal clocks, OCV and uncertainty in) | 0 ps | WNS +23 ps (was -26 ps at a69b360) | `place-egress_port` in CI, 4b51d12 |
+| clk_500 / clk_250 / tx_clk setup, placed partition | 0 ps | +109 / +63 / +1947 ps | `place-egress_port` in CI, 4b51d12 |
+| Hold at SS, placed partition, before repair | 0 ps | -8.7 ps | `place-egress_port` in CI, 4b51d12 |
+| Shift mode setup, placed partition | 0 ps | +3183 ps | `place-egress_port` in CI, 4b51d12 |
 | SLVT share of partition cells | at most 32% | 10.6% | synthesis, a69b360 |
 | Idle over full-load standard-cell power | at most 15% | not measured | |
 | Clock skew, insertion, IR drop, DRC, LVS | see the specification | not run (no clock tree or routing yet) | |
@@ -46,8 +47,8 @@ frame slots (1,917 flops).
 
 - Function: the testbench passes all eleven runs on the RTL and on the design as Yosys reads it. The stamp latency is
   16 cycles in every run and the workload reaches 12.8 Gb/s with the AES cores never idle.
-- Layout: `egress_port` is placed with scan chains (8 chains of 1,423 flops, lockup latches where a chain changes
-  domain). The top is placed on the partition's abstract with four chains, but misses clk_1g by 1,219 ps in the
+- Layout: `egress_port` is placed with scan chains (8 chains of 1,424 or 1,425 flops, lockup latches where a chain
+  changes domain) and meets setup at placement in every clock. The top is placed on the partition's abstract with four chains, but misses clk_1g by 1,219 ps in the
   association lookup's control and does not route: the west register and scan pins beside port 0 send their nets
   over the partition. The top's core is set by the row of partitions, so 52% top utilization cannot be met with
   partitions of this size.
@@ -59,7 +60,7 @@ frame slots (1,917 flops).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench on both levels, mutants on the top, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
+| `make ci` | The test command (24 minutes on a clean checkout at 4b51d12): lock, design and bench on both levels, mutants on the top, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
 | `make bench` | Builds the top-level testbench with Verilator and runs its eleven cases |
 | `make model-check` | Checks the reference model against the published test vectors |
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
