@@ -77,8 +77,9 @@ Serious findings
    * - DR-11
      - With the register files in the north band, about 405 east-west nets crossed a cut of about 460 tracks.
      - The register files stand in the channels between partitions, and the band keeps every horizontal layer.
-     - A top-level global route after macro placement with no overflow. Not run yet. See R2-5 for the channel
-       arrangement.
+     - A top-level global route after macro placement with no overflow (runs/banteng-place.rst). Not met: the route
+       overflows, 1,091 congested gcells lie in the band, and most overflow lies over port 0 under the west pins. The
+       register files stand in the macro column of R2-5.
    * - DR-12
      - Idle power was about 17% of full load, because the top and the partitions' ingress ran free.
      - Root gates at the top for staging, lookup and header builder, and in each partition for ingress capture and
@@ -160,4 +161,5 @@ Second reading
        12 um channel.
      - The seven top-level macros and the lookup stand in one column between ports 1 and 2, and the other two
        channels are narrow.
-     - The top-level floorplan check and global route. Not run yet.
+     - The top-level floorplan check passes with the column in place (runs/banteng-place.rst). The global route does
+       not yet pass, see DR-11.
