@@ -55,8 +55,12 @@ module transmit_port (
   always_ff @(posedge clk_slow) begin
     if (load_beat) begin
       tx_tdata <= beat_data | insert;
-      tx_tkeep <= beat_keep;
     end
+  end
+
+  // keep is cleared between beats, so that its first bit follows tx_tvalid and is no constant output
+  always_ff @(posedge clk_slow) begin
+    tx_tkeep <= load_beat ? beat_keep : 8'h00;
   end
 
   // A sample counts for a start only if no beat was offered at that edge. The edge that takes tx_tlast therefore never counts.
