@@ -38,7 +38,8 @@ The worst clk_1g path runs through about 20 levels of the association lookup's c
 clocks read +11,943 ps, which is not a valid figure: the path report shows a -9,665 ps arc at ``u_port0/tx_tvalid``
 where ``report_dcalc`` gives about 335 ps on the same arc. The cause was not found. ``check_setup`` also names 12
 unconstrained endpoints: each partition's ``rst_n`` (the view has no check on it), ``txN_tkeep[0]`` and the
-``txN_clk`` ports.
+``txN_clk`` ports. The ``txN_tkeep[0]`` endpoints came from a constant partition output, which commit 191fa8a removed
+(keep is now cleared between beats); the top has not been placed again since.
 
 Global route
 ------------
