@@ -103,3 +103,14 @@ Runs
      - not run
      - 11,813 (placed)
      - 24 minutes, exit 0; egress_port-place.rst
+   * - CI, clean checkout, empty HOME
+     - 191fa8a
+     - both
+     - global placement (egress_port), synthesis (banteng)
+     - +0.4 (clk_1g)
+     - 0
+     - -8.7
+     - not routed
+     - not run
+     - placed at 58%
+     - exit 0; mutants PASS with four survivors; the tkeep change moved placement, so clk_1g margin is placement noise

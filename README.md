@@ -27,8 +27,8 @@ Figures from the run named in the last column; runs/ holds the records.
 | Partition cells, GHASH digit 64 | | 83,055 | synthesis, a69b360 |
 | Top cells (partitions apart) | about 14,000 | 15,454 (3,764 flops) | synthesis, 2f80962 |
 | Partition utilization | 58% | 58.3% | floorplan check in CI, 4b51d12 |
-| clk_1g setup at SS, placed partition (ideal clocks, OCV and uncertainty in) | 0 ps | WNS +23 ps (was -26 ps at a69b360) | `place-egress_port` in CI, 4b51d12 |
-| clk_500 / clk_250 / tx_clk setup, placed partition | 0 ps | +109 / +63 / +1947 ps | `place-egress_port` in CI, 4b51d12 |
+| clk_1g setup at SS, placed partition (ideal clocks, OCV and uncertainty in) | 0 ps | WNS +0.4 ps at 191fa8a, +23 ps at 4b51d12, -26 ps at a69b360 | `place-egress_port` in CI, 191fa8a |
+| clk_500 / clk_250 / tx_clk setup, placed partition | 0 ps | +144 / +49 / +1902 ps | `place-egress_port` in CI, 191fa8a |
 | Hold at SS, placed partition, before repair | 0 ps | -8.7 ps | `place-egress_port` in CI, 4b51d12 |
 | Shift mode setup, placed partition | 0 ps | +3183 ps | `place-egress_port` in CI, 4b51d12 |
 | SLVT share of partition cells | at most 32% | 10.6% | synthesis, a69b360 |
