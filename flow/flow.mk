@@ -17,7 +17,12 @@ floorplan-%: $(BUILD_ROOT)/%/floorplan.odb ;
 place-%: $(BUILD_ROOT)/%/placed.odb ;
 route-%: $(BUILD_ROOT)/%/global_route.odb ;
 
-$(BUILD_ROOT)/%/synth.v: $(RTL_FILES) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/kit.tcl flow/%/setup.tcl
+# each level rebuilds on its own sources: the partition never reads the top's RTL
+LEVEL_RTL_egress_port = $(filter-out rtl/top/%,$(RTL_FILES))
+LEVEL_RTL_banteng = $(RTL_FILES)
+
+.SECONDEXPANSION:
+$(BUILD_ROOT)/%/synth.v: $$(LEVEL_RTL_$$*) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/kit.tcl flow/%/setup.tcl
 	mkdir -p $(@D)
 	$(call flow_env,$*) RTL_FILES="$(RTL_FILES)" timeout 3600 yosys -c flow/lib/synth.tcl \
 		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -39,18 +44,21 @@ $(BUILD_ROOT)/%/global_route.odb: $(BUILD_ROOT)/%/placed.odb flow/lib/global_rou
 		|| (grep -E 'ERROR|FLW' $(@D)/global_route.log; exit 1)
 	grep -E 'FLW-005' $(@D)/global_route.log
 
-# partition abstract for the top
+# partition abstract for the top: from the placed partition while the top is planned, and from the finished
+# partition (PARTITION_SOURCE=final) for the top's own clock tree, routing and sign-off
+PARTITION_SOURCE ?= placed
+PARTITION_DB := $(BUILD_ROOT)/egress_port/$(PARTITION_SOURCE).odb
 PARTITION_VIEWS := $(foreach corner,SS TT FF,$(BUILD_ROOT)/egress_port/egress_port.$(corner).lib)
 
 abstract-egress_port: $(BUILD_ROOT)/egress_port/egress_port.lef $(PARTITION_VIEWS)
 
-$(BUILD_ROOT)/egress_port/egress_port.lef: $(BUILD_ROOT)/egress_port/placed.odb flow/lib/abstract.tcl
-	$(call flow_env,egress_port) $(OPENROAD) -log $(@D)/abstract.log flow/lib/abstract.tcl > /dev/null \
+$(BUILD_ROOT)/egress_port/egress_port.lef: $(PARTITION_DB) flow/lib/abstract.tcl
+	$(call flow_env,egress_port) SOURCE_DB=$< $(OPENROAD) -log $(@D)/abstract.log flow/lib/abstract.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/abstract.log; exit 1)
 
 # one corner a session, since with several loaded every view takes the slow clock-to-output
-$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(BUILD_ROOT)/egress_port/placed.odb constraints/egress_port.view.sdc flow/lib/timing_view.tcl
-	$(call flow_env,egress_port) CORNER=$* $(OPENROAD) -log $(@D)/timing_view.$*.log flow/lib/timing_view.tcl > /dev/null \
+$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(PARTITION_DB) constraints/egress_port.view.sdc flow/lib/timing_view.tcl
+	$(call flow_env,egress_port) SOURCE_DB=$< CORNER=$* $(OPENROAD) -log $(@D)/timing_view.$*.log flow/lib/timing_view.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/timing_view.$*.log; exit 1)
 
 $(BUILD_ROOT)/banteng/floorplan.odb: $(BUILD_ROOT)/egress_port/egress_port.lef $(PARTITION_VIEWS)
@@ -71,3 +79,58 @@ check-floorplan-fails: $(BUILD_ROOT)/egress_port/placed.odb
 	grep -q 'MISS tx_tlast is on the north edge' $(BUILD_ROOT)/cases/check_misplaced.log
 	grep -q 'MISS chain .* is not driven by the element before it' $(BUILD_ROOT)/cases/check_misplaced.log
 	grep MISS $(BUILD_ROOT)/cases/check_misplaced.log
+
+# clock tree, then repair one corner a session: the slow corner's setup and hold, the fast corner's hold in both
+# modes, and the slow corner once more
+cts-%: $(BUILD_ROOT)/%/cts.odb ;
+.PRECIOUS: $(BUILD_ROOT)/%/cts_tree.odb $(BUILD_ROOT)/%/cts.odb
+
+$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl
+	$(call flow_env,$*) $(OPENROAD) -log $(@D)/cts_tree.log flow/lib/cts.tcl > /dev/null \
+		|| (grep -E 'ERROR|FLW' $(@D)/cts_tree.log; exit 1)
+
+repair_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STEPS="$(6)" \
+	$(OPENROAD) -log $(BUILD_ROOT)/$(1)/$(3).log flow/lib/repair.tcl > /dev/null \
+	|| (grep -E 'ERROR|FLW' $(BUILD_ROOT)/$(1)/$(3).log; exit 1)
+
+$(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts_tree.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/repair.tcl
+	$(call repair_step,$*,cts_tree,repair_slow,func,SS,design setup hold)
+	$(call repair_step,$*,repair_slow,repair_fast,func,FF,hold)
+	$(call repair_step,$*,repair_fast,repair_shift,shift,FF,hold)
+	$(call repair_step,$*,repair_shift,cts,func,SS,setup hold)
+
+# global and detailed routing, fill and stream-out
+groute-%: $(BUILD_ROOT)/%/groute.odb ;
+droute-%: $(BUILD_ROOT)/%/routed.odb ;
+final-%: $(BUILD_ROOT)/%/final.gds ;
+.PRECIOUS: $(BUILD_ROOT)/%/groute.odb $(BUILD_ROOT)/%/routed.odb $(BUILD_ROOT)/%/final.odb
+
+$(BUILD_ROOT)/%/groute.odb: $(BUILD_ROOT)/%/cts.odb flow/lib/groute.tcl
+	$(call flow_env,$*) $(OPENROAD) -log $(@D)/groute.log flow/lib/groute.tcl > /dev/null \
+		|| (grep -E 'ERROR|FLW' $(@D)/groute.log; exit 1)
+
+$(BUILD_ROOT)/%/routed.odb: $(BUILD_ROOT)/%/groute.odb flow/lib/droute.tcl
+	$(call flow_env,$*) timeout 10800 openroad -no_init -exit -threads $(THREADS) -log $(@D)/droute.log flow/lib/droute.tcl > /dev/null \
+		|| (grep -E 'ERROR|FLW' $(@D)/droute.log; exit 1)
+
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/routed.odb flow/lib/finish.tcl
+	$(call flow_env,$*) $(OPENROAD) -log $(@D)/finish.log flow/lib/finish.tcl > /dev/null \
+		|| (grep -E 'ERROR|FLW' $(@D)/finish.log; exit 1)
+
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,fakeram_256x64 fakeregfile_128x64 fakeram7_128x64,$(KIT_DIR)/lef/$(ram).lef)
+KIT_GDS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_LEFS_banteng = $(BUILD_ROOT)/egress_port/egress_port.lef
+BLOCK_GDS_banteng = $(BUILD_ROOT)/egress_port/final.gds
+
+# the kit's memories have no layout and stay empty cells
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $$(BLOCK_GDS_$$*)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) $(abspath $(BLOCK_LEFS_$*)) --reference-dir $(abspath $(@D)) \
+		> $(@D)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' timeout 3600 klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def \
+		-rd in_files="$(KIT_GDS) $(BLOCK_GDS_$*)" -rd seal_file="" -rd out_file=$@.tmp \
+		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 \
+		|| (tail -20 $(@D)/gds.log; exit 1)
+	mv $@.tmp $@

@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+set mode $::env(MODE)
+set stage $::env(STAGE)
+
+read_db $build_dir/$::env(INPUT).odb
+
+# port budgets now follow the built tree
+set ::clock_tree_built 1
+read_constraints constraints/$level.$mode.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Each session holds one corner. With two loaded, a divided clock takes the slow latency up to its divider at
+# the fast corner too, and hold repair then pads thousands of crossing paths that no single corner fails.
+# Margins in ps: routing costs setup, and flat timing reads hold inside a block a few ps worse.
+set start [clock seconds]
+foreach step $::env(STEPS) {
+  switch $step {
+    design { repair_design }
+    setup { repair_timing -setup -setup_margin 20 -repair_tns 100 }
+    hold { repair_timing -hold -hold_margin 10 -allow_setup_violations }
+  }
+}
+detailed_placement
+check_placement
+utl::info FLW 61 "$stage repair ($mode, $corner: $::env(STEPS)) took [expr {[clock seconds] - $start}] s"
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+report_clock_slack $build_dir/$stage.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} \
+  > $build_dir/${stage}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_electrical.rpt
+report_design_area
+write_db $build_dir/$stage.odb
