@@ -13,6 +13,7 @@ BENCH_RUNS := workload mixed sync registers pn_exhaust idle resets short oversiz
 VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 
 include flow/flow.mk
+include flow/own_checks.mk
 
 .PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top clean
 
