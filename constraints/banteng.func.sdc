@@ -86,6 +86,10 @@ set_max_delay 1000 -from [get_ports core_rst_n]
 set_max_delay 10000 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
+# The partitions take the raw core reset and release it through their own synchronizers, so their views
+# give the pin no check. The wire to it gets the same bound as the reset port inside the partition.
+set_max_delay 1000 -to [get_pins u_port*/rst_n]
+
 # Register bridge: address and data are held under a four-phase handshake whose request and
 # acknowledge pass two-flop synchronizers, so each crossing is bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_1g]

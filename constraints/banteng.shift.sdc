@@ -48,3 +48,7 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # raw resets: asserted at any time, released through each domain's reset synchronizer
 set_max_delay 10000 -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# The partitions take the raw core reset and release it through their own synchronizers, so their views
+# give the pin no check. The wire to it gets the same bound as the reset port inside the partition.
+set_max_delay 10000 -to [get_pins u_port*/rst_n]

@@ -213,17 +213,18 @@ Frame path
 ~~~~~~~~~~
 
 A frame's context travels with the frame. The ingress registers each fabric beat. At a first beat it presents the
-association index and the protect bit to the lookup, and the lookup reads the control flops and all six association
-macros in the same cycle (stage 0). The rows are captured and the packet number is read in stage 1, the packet number
-is captured in stage 2, and in stage 3 the drop decision is made and the incremented packet number is written. The
-header builder then sends the frame to the addressed partition as ten 64-bit header words followed by its data words,
-two per fabric beat. This carries the 384-bit association load over the four ingress buses instead of a shared bus.
+association index and the protect bit to the lookup, which reads the 128 association control entries in two steps,
+16-way in stage 0 and 8-way in stage 1. The six association macros are read in stage 1 and their rows captured in
+stage 2, where the packet number is read. The packet number is captured in stage 3, and in stage 4 the drop decision
+is made and the incremented packet number is written. The header builder then sends the frame to the addressed
+partition as ten 64-bit header words followed by its data words, two per fabric beat. This carries the 384-bit
+association load over the four ingress buses instead of a shared bus.
 
 The ingress holds one frame context at a time. After a frame's first beat it accepts no other first beat until that
-frame's ninth header word has been sent or the frame has been dropped, so consecutive lookups are at least 6 cycles
-apart after a drop and at least 14 cycles apart otherwise. The packet-number pipeline needs only four, because it reads in stage 1
-and writes in stage 3. No lookup can therefore see a value that is still being written, and the pipeline has neither
-bypass nor stall.
+frame's ninth header word has been sent or the frame has been dropped, so consecutive lookups are at least 7 cycles
+apart after a drop and at least 15 cycles apart otherwise. The packet-number pipeline needs only four, because it
+reads in stage 2 and writes in stage 4. No lookup can therefore see a value that is still being written, and the
+pipeline has neither bypass nor stall.
 
 Association updates
 ~~~~~~~~~~~~~~~~~~~
@@ -585,22 +586,27 @@ The top's core is then set by the row of partitions, not by its utilization targ
      - 83,875 um\ :sup:`2`
    * - Plain channels (two 2 um keep-outs on the M5 pitch)
      - 4.032 um
+   * - West channel for the register and scan nets
+     - 10 um
    * - Macro column between ports 1 and 2
-     - 29.04 um
+     - 36 um
    * - Transmit strip below the partitions
      - 2.7 um
    * - North band
-     - 12.42 um
+     - 21.06 um
    * - Core
-     - 443.232 x 221.67 um, aspect 1.99
+     - 460.296 x 230.31 um, aspect 2.00
    * - Top cells and macros (flops at 0.36 um\ :sup:`2`)
-     - 4,560 um\ :sup:`2`, of which the seven macros take 1,994 um\ :sup:`2`
+     - 4,597 um\ :sup:`2`, of which the seven macros take 1,994 um\ :sup:`2`
    * - Top utilization
-     - 31.7%
+     - 21.3%
 
 The specification's 52% would need a core of about 92,600 um\ :sup:`2`, 430.4 x 215.2 um at 2:1, which is narrower
 than the four partitions and the macro column. Even with partitions abutting, a band of 10 um forces a width of
-438.5 um and 36.8%. The top is therefore held to 31.7%, and the 52% target stays open. The band's routing is checked by
+438.5 um and 36.8%. A first floorplan at 31.7% (29 um column, 12.4 um band, no west channel) overflowed in the band
+and over port 0, where the register and scan nets had no way up. The west channel, the wider column with the
+packet-number memory turned to face the band, and a 21 um band route with no overflow, and the top is held to 21.3%.
+The 52% target stays open. The band's routing is checked by
 a global route before the floorplan is accepted.
 
 Clock tree

@@ -53,3 +53,46 @@ The likely cause is the 161 register and scan pins on the west edge, which lie b
 channel beside port 0, or the pins moved into the band, are the candidate fixes. The run with 100 congestion
 iterations that the script asks for was stopped after about 19 iterations in ten minutes. DR-11 is therefore not
 shown: the band is congested, although most of the overflow lies elsewhere.
+
+Second floorplan and the lookup pipeline
+----------------------------------------
+
+The association lookup read its 128 control entries and all six macros in one cycle, and the association commands
+decoded their index into every control flop. The lookup now reads the controls in two steps (16-way, then 8-way) and
+the macros a cycle later, the commands step through fetch, check, a registered write and a drain, and each macro row
+has its own copy of the read flag. The header builder selects its word by a one-hot index, the time-of-day counter
+registers the carry into its upper half, and the drop counters take registered events. Frames reach the partitions
+one cycle later, and consecutive lookups are 7 and 15 cycles apart at least, as the specification now states.
+
+The floorplan gained a 10 um channel along the west edge for the register and scan nets, which now enter beside the
+upper half of port 0, and a 36 um macro column with the packet-number memory turned to face the band, its top level
+with the partitions. The core is 460.296 x 230.31 um with a 21.06 um band, at 21.3% top utilization. The top's
+placement now runs repair_design and repair_timing (a setting of the top alone).
+
+Run in a scratch build on the same placed partition and its views, with those views' transmit-clock figure left
+aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk_1g placed WNS / TNS / failing
+     - After global route
+   * - First floorplan, no repair (above)
+     - -1,219 ps / -698.8 ns / 1,063
+     - -1,654 ps, overflow 84,086
+   * - First floorplan and RTL, with repair
+     - -644 ps / -382.7 ns / 1,057
+     - not routed
+   * - Second floorplan and RTL, with repair
+     - +105.5 ps / 0 / 0
+     - +57.9 ps, no overflow anywhere, 353,728 um of wire
+
+clk_reg was +522 ps and hold -8.6 ps before hold repair. A narrower trial (6 um west channel, 32 um column, about
+25%) read -126 ps at placement, and its global route had not converged after 18 congestion iterations in 45 minutes.
+
+The transmit clocks' figure came from the partition's view. Written from the placed partition, the view gives
+``clk_1g`` a ``max_clock_tree_path`` of 10,070 ps rise and 7,629 ps fall, the delay of the unbuffered clock net at
+placement, and the top subtracts it from every output arc (405 - 10,070 = -9,665 ps). It hides every partition output
+path at the top. With 0 in a copy of the view, tx0_clk read +1,873 ps, and a scan wire from port 3 to the west edge
+missed by 37 ps. The views are now written from the finished partition, after its clock tree.

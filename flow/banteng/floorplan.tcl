@@ -33,9 +33,11 @@ set partition_height [expr {[$partition_master getHeight] / 1000.0}]
 
 # The partitions' row sets the width, with each narrow channel two keep-outs wide, and the core is
 # twice as wide as tall. The level's own cells then fill less of it than a core sized for them would.
-# Each partition's origin sits on the M5 pitch, so that its pins fall on the top's tracks.
+# A plain channel along the west edge takes the register and scan nets up to the band, since port 0
+# would otherwise leave them only the top layer. Each partition's origin sits on the M5 pitch, so
+# that its pins fall on the top's tracks.
 set pitch 0.048
-set x [expr {ceil($core_margin / $pitch) * $pitch}]
+set x [expr {ceil(($core_margin + $west_channel) / $pitch) * $pitch}]
 set partition_x {}
 foreach name $partitions gap [list [expr {2 * $macro_halo}] $macro_column [expr {2 * $macro_halo}] 0] {
   lappend partition_x $x
@@ -50,7 +52,7 @@ set band [expr {$core_height - $partition_height - $transmit_strip}]
 set utilization [expr {$own_area / ($core_width * $core_height - $partition_area)}]
 utl::info FLW 30 [format "own cells and memories %.1f um2: core %.3f x %.3f um, channels %.3f um, band %.2f um, utilization %.3f" \
   $own_area $core_width $core_height $channel $band $utilization]
-if {$channel < 2 * $macro_halo || $channel >= 12.0 || $band < 10.0} {
+if {$channel < 2 * $macro_halo || $channel >= 12.0 || $west_channel >= 12.0 || $band < 10.0} {
   utl::error FLW 31 "partitions of $partition_width x $partition_height um do not fit this core"
 }
 
@@ -62,23 +64,26 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # partitions in port order along the south edge, the memory column between ports 1 and 2
-set y [expr {$core_margin + $transmit_strip}]
+set partition_y [expr {$core_margin + $transmit_strip}]
 foreach name $partitions x $partition_x {
-  place_macro -macro_name $name -orientation R0 -exact -location [list $x $y]
+  place_macro -macro_name $name -orientation R0 -exact -location [list $x $partition_y]
 }
 set column_x [expr {[lindex $partition_x 1] + $partition_width}]
 set macro_column [expr {[lindex $partition_x 2] - $column_x}]
 
-# One solid stack at the centre of the column: the packet-number memory at the north end and the
-# association register files below it in abutting pairs, pins facing the logic on either side.
+# One solid stack at the centre of the column, its top level with the partitions' north edges so that
+# the band stays open from end to end. The packet-number memory is turned to face the band with its
+# pins, and the association register files below it stand in abutting pairs, pins facing the
+# channels on either side.
 set column_center [expr {$column_x + $macro_column / 2.0}]
-set y [expr {$core_margin + $core_height}]
+set y [expr {$partition_y + $partition_height}]
 set files {}
 foreach inst $memories {
-  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
-    set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
-    set y [expr {$y - [[$inst getMaster] getHeight] / 1000.0}]
-    place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list [expr {$column_center - $width / 2.0}] $y]
+  set master [$inst getMaster]
+  if {[$master getName] eq "fakeram7_128x64"} {
+    set width [expr {[$master getHeight] / 1000.0}]
+    set y [expr {$y - [$master getWidth] / 1000.0}]
+    place_macro -macro_name [$inst getName] -orientation R270 -exact -location [list [expr {$column_center - $width / 2.0}] $y]
   } else {
     lappend files [$inst getName]
   }
@@ -98,7 +103,11 @@ foreach bterm [$block getBTerms] {
   dict lappend sides [pin_side [$bterm getName]] [$bterm getName]
 }
 set_io_pin_constraint -pin_names [lsort -dictionary [dict get $sides north]] -region top:* -group -order
-set_io_pin_constraint -pin_names [lsort -dictionary [dict get $sides west]] -region left:* -group -order
+
+# the register and scan pins beside the upper half of port 0, where the west channel leads to the band
+set west_low [expr {$partition_y + $partition_height / 2.0}]
+set west_high [expr {$core_margin + $core_height}]
+set_io_pin_constraint -pin_names [lsort -dictionary [dict get $sides west]] -region left:$west_low-$west_high -group -order
 foreach name $partitions {
   regexp {(\d+)$} $name -> port
   set box [[$block findInst $name] getBBox]

@@ -1,12 +1,13 @@
 set hardened_blocks {egress_port}
 set top_routing_layer M7
 set supply_pin_layer M7
-set target_utilization 0.31
+set target_utilization 0.21
 set die_aspect 2.0
 set macro_halo 2.0
 set chain_count 4
 set chain_first_port 32
 set placement_density 0.45
+set repair_at_placement 1
 
 proc pin_side {name} {
   if {[regexp {^tx[0-3]_} $name]} {
@@ -20,4 +21,5 @@ proc pin_side {name} {
 
 set core_margin 1.08
 set transmit_strip 2.7
-set macro_column 29.0
+set west_channel 10.0
+set macro_column 36.0

@@ -13,6 +13,14 @@ global_placement -timing_driven -density $placement_density -pad_left 1 -pad_rig
 utl::info FLW 40 "global placement took [expr {[clock seconds] - $start}] s"
 
 stitch_scan_chains $chain_count $chain_first_port $build_dir/scan_chains.tsv
+
+# repair only where the level's setup asks for it
+if {[info exists repair_at_placement] && $repair_at_placement} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup
+  global_connect
+}
 detailed_placement
 write_db $build_dir/placed.odb
 write_verilog $build_dir/placed.v

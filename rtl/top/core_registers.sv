@@ -60,8 +60,10 @@ module core_registers (
   logic        pn_hit;
   logic        port_hit;
   logic [31:0] pn_staged;
-  logic        pn_high;
+  logic        reply_high;
+  logic        reply_low;
 
+  logic [3:0]  drop_events;
   logic [31:0] drop_runt_count;
   logic [31:0] drop_oversize_count;
   logic [31:0] drop_disabled_count;
@@ -135,9 +137,12 @@ module core_registers (
   end
 
   // association command
+  // The half of acmd_rdata that the reply takes is decided here, because acmd_op and acmd_data
+  // sit beside the lookup, far from the reply register.
   always_ff @(posedge clk) begin
     if (decode_state == DECODE_IDLE && request_valid) begin
-      pn_high <= request_addr[2];
+      reply_high <= 1'b0;
+      reply_low <= 1'b0;
       if (request_op == OP_PERMIT) begin
         acmd_op <= COMMAND_PERMIT;
         acmd_index <= request_addr[12:6];
@@ -146,6 +151,7 @@ module core_registers (
         acmd_op <= COMMAND_CONTROL;
         acmd_index <= request_addr[8:2];
         acmd_data <= {!is_write, 56'd0, request_wdata[6:0]};
+        reply_low <= !is_write;
       end else if (is_write) begin
         acmd_op <= COMMAND_PN_WRITE;
         acmd_index <= request_addr[9:3];
@@ -154,6 +160,8 @@ module core_registers (
         acmd_op <= COMMAND_PN_READ;
         acmd_index <= request_addr[9:3];
         acmd_data <= 64'd0;
+        reply_high <= request_addr[2];
+        reply_low <= !request_addr[2];
       end
     end
   end
@@ -193,9 +201,9 @@ module core_registers (
       end
     end else if (decode_state == DECODE_ASSOC && acmd_done) begin
       reply_err <= acmd_err;
-      if (acmd_op == COMMAND_PN_READ && pn_high) begin
+      if (reply_high) begin
         reply_rdata <= acmd_rdata[63:32];
-      end else if (acmd_op == COMMAND_PN_READ || (acmd_op == COMMAND_CONTROL && acmd_data[63])) begin
+      end else if (reply_low) begin
         reply_rdata <= acmd_rdata[31:0];
       end else begin
         reply_rdata <= 32'd0;
@@ -207,6 +215,15 @@ module core_registers (
   end
 
   // drop counters
+  // The events come from units across the band, so they are registered beside the counters.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_events <= 4'd0;
+    end else begin
+      drop_events <= {drop_pn_exhausted, drop_disabled, drop_oversize, drop_runt};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_runt_count <= 32'd0;
@@ -214,10 +231,18 @@ module core_registers (
       drop_disabled_count <= 32'd0;
       drop_pn_exhausted_count <= 32'd0;
     end else begin
-      drop_runt_count <= drop_runt_count + {31'd0, drop_runt};
-      drop_oversize_count <= drop_oversize_count + {31'd0, drop_oversize};
-      drop_disabled_count <= drop_disabled_count + {31'd0, drop_disabled};
-      drop_pn_exhausted_count <= drop_pn_exhausted_count + {31'd0, drop_pn_exhausted};
+      if (drop_events[0]) begin
+        drop_runt_count <= drop_runt_count + 32'd1;
+      end
+      if (drop_events[1]) begin
+        drop_oversize_count <= drop_oversize_count + 32'd1;
+      end
+      if (drop_events[2]) begin
+        drop_disabled_count <= drop_disabled_count + 32'd1;
+      end
+      if (drop_events[3]) begin
+        drop_pn_exhausted_count <= drop_pn_exhausted_count + 32'd1;
+      end
     end
   end
 

@@ -50,6 +50,8 @@ module header_builder (
   build_state_t build_state_next;
   logic [3:0]   word_index;
   logic [3:0]   word_index_next;
+  logic [8:0]   word_onehot;
+  logic [8:0]   header_select;
   logic         upper;
   logic         upper_next;
   logic         first_taken;
@@ -77,23 +79,22 @@ module header_builder (
   logic         word_discard;
 
   // header words
-  always_comb begin
-    case (word_index)
-      4'd0: header_word = result_rows[127:64];
-      4'd1: header_word = result_rows[63:0];
-      4'd2: header_word = result_rows[255:192];
-      4'd3: header_word = result_rows[191:128];
-      4'd4: header_word = result_rows[383:320];
-      4'd5: header_word = result_rows[319:256];
-      4'd6: header_word = frame_timestamp;
-      4'd7: header_word = result_pn;
-      4'd8: header_word = {57'd0, result_flags, 1'b1};
-      default: header_word = 64'd0;
-    endcase
-    if (!frame_protect && word_index != 4'd6) begin
-      header_word = 64'd0;
-    end
-  end
+  // The word is picked by a one-hot copy of word_index, which keeps the decode out of the path
+  // from the association rows to the word register. An unprotected frame sends zeros except for
+  // its timestamp.
+  assign header_select[5:0] = word_onehot[5:0] & {6{frame_protect}};
+  assign header_select[6] = word_onehot[6];
+  assign header_select[8:7] = word_onehot[8:7] & {2{frame_protect}};
+
+  assign header_word = ({64{header_select[0]}} & result_rows[127:64])
+                     | ({64{header_select[1]}} & result_rows[63:0])
+                     | ({64{header_select[2]}} & result_rows[255:192])
+                     | ({64{header_select[3]}} & result_rows[191:128])
+                     | ({64{header_select[4]}} & result_rows[383:320])
+                     | ({64{header_select[5]}} & result_rows[319:256])
+                     | ({64{header_select[6]}} & frame_timestamp)
+                     | ({64{header_select[7]}} & result_pn)
+                     | ({64{header_select[8]}} & {57'd0, result_flags, 1'b1});
 
   // frame sequencing
   assign port_ready = ing_ready[port];
@@ -202,6 +203,7 @@ module header_builder (
     if (!rst_n) begin
       build_state <= BUILD_IDLE;
       word_index <= 4'd0;
+      word_onehot <= 9'd1;
       upper <= 1'b0;
       first_taken <= 1'b0;
       port <= 2'd0;
@@ -210,6 +212,7 @@ module header_builder (
     end else begin
       build_state <= build_state_next;
       word_index <= word_index_next;
+      word_onehot <= 9'd1 << word_index_next;
       upper <= upper_next;
       port <= port_next;
       if (hold_start) begin
@@ -241,14 +244,13 @@ module header_builder (
     end
   end
 
+  // The word register loads in every cycle, because a boundary register takes it only after a load.
   always_ff @(posedge clk_header) begin
-    if (load) begin
-      word_data <= load_data;
-      word_keep <= load_keep;
-      word_head <= load_head;
-      word_last <= load_last;
-      word_discard <= load_discard;
-    end
+    word_data <= load_data;
+    word_keep <= load_keep;
+    word_head <= load_head;
+    word_last <= load_last;
+    word_discard <= load_discard;
   end
 
   // boundary registers, one set beside each partition
