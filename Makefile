@@ -14,6 +14,7 @@ VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lin
 
 include flow/flow.mk
 include flow/own_checks.mk
+include flow/signoff_reports.mk
 
 .PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top clean
 
@@ -75,3 +76,27 @@ picture-egress_port: $(BUILD_ROOT)/egress_port/placed.odb
 	echo "read_db $<; write_def $(BUILD_ROOT)/egress_port/placed.def" > $(BUILD_ROOT)/egress_port/write_def.tcl
 	timeout 600 openroad -no_init -exit $(BUILD_ROOT)/egress_port/write_def.tcl > /dev/null
 	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/egress_port/placed.def doc/images/egress_port_placed.png
+
+# sign-off: both levels to GDS, the signoff command on each, then the project's own checks on the final netlists
+signoff-egress_port: $(BUILD_ROOT)/egress_port/final.gds
+	signoff run signoff/egress_port.toml -j 4
+
+signoff-banteng:
+	$(MAKE) PARTITION_SOURCE=final $(BUILD_ROOT)/banteng/final.gds
+	signoff run signoff/banteng.toml -j 4
+
+FINAL = $(BUILD_ROOT)/$(1)/final.v
+
+own-checks:
+	status=0; \
+	$(MAKE) scan-shift-egress_port SCAN_NETLIST=$(call FINAL,egress_port) || status=1; \
+	$(MAKE) scan-shift-banteng SCAN_NETLIST=$(call FINAL,banteng) SCAN_BLOCK_NETLIST=$(call FINAL,egress_port) || status=1; \
+	$(MAKE) four-state-egress_port FOUR_STATE_NETLIST=$(call FINAL,egress_port) || status=1; \
+	$(MAKE) four-state-banteng FOUR_STATE_NETLIST=$(call FINAL,banteng) FOUR_STATE_BLOCK_NETLIST=$(call FINAL,egress_port) \
+		|| status=1; \
+	exit $$status
+
+signoff:
+	$(MAKE) -k signoff-egress_port signoff-banteng own-checks signoff-reports
+
+.PHONY: signoff signoff-egress_port signoff-banteng own-checks handoff

@@ -134,3 +134,19 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $$(BLOCK_GDS_$$*)
 		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 \
 		|| (tail -20 $(@D)/gds.log; exit 1)
 	mv $@.tmp $@
+
+# hand-off views of a finished level: GDS, LEF, netlist, SPEF, Liberty by corner (one corner a session), SDC by mode
+HANDOFF_ROOT = $(BUILD_ROOT)/handoff
+handoff-%: $(BUILD_ROOT)/%/final.gds flow/lib/handoff.tcl
+	mkdir -p $(HANDOFF_ROOT)/$*
+	cp $(BUILD_ROOT)/$*/final.gds $(HANDOFF_ROOT)/$*/$*.gds
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_ROOT)/$*/
+	for corner in SS TT FF; do \
+		$(call flow_env,$*) HANDOFF_DIR=$(HANDOFF_ROOT)/$* CORNER=$$corner $(OPENROAD) -log $(HANDOFF_ROOT)/$*/handoff.$$corner.log \
+			flow/lib/handoff.tcl > /dev/null || (grep -E 'ERROR|FLW' $(HANDOFF_ROOT)/$*/handoff.$$corner.log; exit 1); \
+	done
+	ls -l $(HANDOFF_ROOT)/$*
+
+handoff:
+	$(MAKE) handoff-egress_port
+	$(MAKE) PARTITION_SOURCE=final handoff-banteng

@@ -20,7 +20,7 @@ $(SIM_LIBERTY_LIST): $(SIM_CELLS) ;
 # scan shift through every chain of a level's netlist
 SHIFT_CLOCKS_egress_port := clk_1g
 SHIFT_CLOCKS_banteng := clk_1g clk_reg
-SHIFT_BLOCKS_banteng = $(BUILD_ROOT)/egress_port/placed.v
+SHIFT_BLOCKS_banteng = $(or $(SCAN_BLOCK_NETLIST),$(BUILD_ROOT)/egress_port/placed.v)
 shift_netlist = $(or $(SCAN_NETLIST),$(BUILD_ROOT)/$*/placed.v)
 shift_chains = $(or $(SCAN_CHAINS),$(BUILD_ROOT)/$*/scan_chains.tsv)
 shift_out = $(or $(SCAN_OUT),$(SIM_ROOT)/$*/scan_shift)

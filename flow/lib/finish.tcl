@@ -5,10 +5,8 @@ read_db $build_dir/routed.odb
 
 # fill after routing: the fillers have no pins
 set fillers {}
-foreach vt {R L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$vt
-  }
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${name}_ASAP7_75t_R
 }
 filler_placement $fillers
 global_connect
@@ -22,6 +20,10 @@ write_verilog $build_dir/final.v
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -global_routing
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_slack $build_dir/final_slack.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
 report_design_area
