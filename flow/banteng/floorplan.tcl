@@ -140,8 +140,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # the deck wants 45 nm between M6 and M7 cuts, wider than pdngen's default array
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeram7_128x64} -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# the turned packet-number memory has its M4 rails upright, beside the M5 straps, so they join the M6 straps
+define_pdn_grid -name turned -macro -cells fakeram7_128x64 -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid turned -layers {M4 M6}
 define_pdn_grid -name partitions -macro -cells $hardened_blocks
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen

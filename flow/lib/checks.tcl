@@ -10,6 +10,21 @@ proc read_constraints {file} {
 
 # Unconstrained endpoints, unclocked registers, loops and generated clocks. An output port that
 # carries a forwarded clock is no data endpoint and is left out.
+# A hardened block's raw reset pin checks only the release: the assertion is asynchronous and ends
+# at the pin. The level's setup names such pins.
+proc asynchronous_pin {name} {
+  global asynchronous_pins
+  if {![info exists asynchronous_pins]} {
+    return 0
+  }
+  foreach pattern $asynchronous_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_constraints {report} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
@@ -24,6 +39,7 @@ proc check_constraints {report} {
   foreach line [split $log \n] {
     set item [string trim $line]
     if {$item eq "" || [regexp {^Warning: There (is|are) } $item] || $item in $clock_ports} continue
+    if {[asynchronous_pin $item]} continue
     lappend findings $item
   }
   set file [open $report w]
