@@ -2,19 +2,30 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 
 read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
 set routed 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     set routed 1
     break
   }
 }
-set ::clock_tree_built $routed
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+
+# before the tree the view would take the unbuffered clock net as its clock tree path
+set ::clock_tree_built $tree_built
 read_constraints constraints/$level.view.sdc
 source $platform_dir/setRC.tcl
-
-if {$routed} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
+}
+if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
