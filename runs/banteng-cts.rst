@@ -1,0 +1,17 @@
+banteng clock tree
+==================
+
+The top placed at commit 85dcbbf (clk_1g +58.4 ps, clk_reg +541 ps, shift +2,189 ps, hold -8.7 ps before repair,
+21.6% utilization) took its clock tree on the partition's views written from the partition's clock-tree database
+(commit f5cdd98), whose ``max_clock_tree_path`` is 412 ps rise and 461 ps fall at SS.
+
+The tree builder counted that insertion into the four partitions' clock pins. It reached the partition pins at about
+296 ps and the top's own registers at up to 1,089 ps, across a band 460 um long, so the top's clock_1g skew read
+823 ps before repair. Repair at SS then met setup but for five endpoints (-57 ps, the worst a scan input of port 3) and
+stopped in hold repair at its buffer limit (RSZ-0060) after 4,532 hold buffers, with 968 endpoints found and
+-405 ps left at ``u_port1/tx_tready``. The transmit ready enters on the top's port against ``tx1_clk`` and is
+captured in the partition by ``clk_1g``, whose view places it 700 ps behind the port.
+
+The top therefore stops after its clock tree. What it needs is a trunk that reaches the partitions early and the
+band's registers at the partition registers' latency, and a decision on the transmit ready's hold across the two
+clocks.
