@@ -16,6 +16,9 @@ the correction can be computed before the frame leaves.
 The ports, frame formats, register map and the outcome of concurrent requests are specified in *Banteng-MSEC interface*.
 Integration requirements are in *Banteng-MSEC integration notes*.
 
+The RTL of both levels is frozen at commit 3af670e. A later change to it needs a reason from a report, a review or a
+failing test, and names that reason.
+
 Levels
 ------
 

@@ -10,8 +10,11 @@ the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz cloc
 <img src="doc/images/egress_port_placed.png" width="160" alt="egress_port after global placement: the two banks in the northern corners">
 
 The picture shows `egress_port` after global placement at a69b360 (99.4 x 204.4 um core), with its two banks in the northern
-corners. The design is **not signed off**: both levels stop at global placement, and the full sign-off run has not been
-made. What is open is listed under Status.
+corners. The design is **not signed off**. The partition has been taken through its clock tree, repair and global
+route; the top through placement and its first clock tree. What is open is listed under Status and in
+`signoff/pending`.
+
+RTL is frozen at commit 3af670e. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -19,24 +22,28 @@ Figures from the run named in the last column; runs/ holds the records.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload` in CI, 4b51d12 |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run, spread 0 | bench, all eleven runs in CI, 4b51d12 |
-| Top-level testbench | passes | 11 of 11 runs pass, 2.6 s | `signoff --only lock,design,bench` in CI, 4b51d12 |
-| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 4 survivors | `signoff --only mutants` in CI, 4b51d12 |
+| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload`, 3af670e |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run, spread 0 | bench, all eleven runs, 3af670e |
+| Top-level testbench | passes | 11 of 11 runs pass | `signoff --only lock,design,bench`, 3af670e |
+| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 28 of 30 and 18 of 20 | `signoff --only mutants`, 3af670e |
 | Partition cells, GHASH digit 32 | about 27,000 | 74,317 (11,397 flops) | synthesis in CI, 4b51d12 |
 | Partition cells, GHASH digit 64 | | 83,055 | synthesis, a69b360 |
-| Top cells (partitions apart) | about 14,000 | 15,454 (3,764 flops) | synthesis, 2f80962 |
-| Partition utilization | 58% | 58.3% | floorplan check in CI, 4b51d12 |
-| clk_1g setup at SS, placed partition (ideal clocks, OCV and uncertainty in) | 0 ps | WNS +0.4 ps at 191fa8a, +23 ps at 4b51d12, -26 ps at a69b360 | `place-egress_port` in CI, 191fa8a |
-| clk_500 / clk_250 / tx_clk setup, placed partition | 0 ps | +144 / +49 / +1902 ps | `place-egress_port` in CI, 191fa8a |
-| Hold at SS, placed partition, before repair | 0 ps | -8.7 ps | `place-egress_port` in CI, 4b51d12 |
-| Shift mode setup, placed partition | 0 ps | +3183 ps | `place-egress_port` in CI, 4b51d12 |
-| SLVT share of partition cells | at most 32% | 10.6% | synthesis, a69b360 |
-| Idle over full-load standard-cell power | at most 15% | not measured | |
-| Clock skew, insertion, IR drop, DRC, LVS | see the specification | not run (no clock tree or routing yet) | |
-| Top utilization and aspect ratio | 52%, 2:1 | 31.7%, 1.99 (52% needs a core narrower than the partitions) | top floorplan, 4b51d12 |
-| clk_1g setup at SS, placed top (partitions by their slow view) | 0 ps | WNS -1,219 ps, 1,063 endpoints | runs/banteng-place.rst, 4b51d12 |
-| Top global route overflow (DR-11 band) | none | 84,086 in all, 1,091 congested gcells in the band | runs/banteng-place.rst, 4b51d12 |
+| Top cells (partitions apart) | about 14,000 | 15,447 (3,917 flops) | synthesis, 85dcbbf |
+| Partition utilization | 58% | 58.3% placed, 62% after tree and repair | CI 4b51d12; runs/egress_port-route.rst, a1f58c1 |
+| Partition setup at SS after tree and repair (placement parasitics) | 0 ps | clk_1g +20, clk_500 +193, clk_250 +29, tx_clk +1,705 ps | runs/egress_port-route.rst, a1f58c1 |
+| Partition hold after repair | 0 ps | +10 ps at SS; FF and shift repaired to +10 ps | runs/egress_port-route.rst, a1f58c1 |
+| Partition global route | no overflow | none; clk_1g -21.9 ps, clk_250 -19.2 ps, hold -3.8 ps at SS | runs/egress_port-route.rst, a1f58c1 |
+| Skew between clk_1g and a divided clock at crossings | at most 80 ps | about 110 ps (clk_500) and 270 ps (clk_250), from path reports | runs/egress_port-route.rst, a1f58c1 |
+| Partition detailed route | clean | 34 or 35 violations from iteration 10 to 64, shorts at the banks' pin edges; no database written (time limit) | runs/egress_port-route.rst, a1f58c1 |
+| Top utilization and aspect ratio | 52%, 2:1 | 21.6%, 2.00 (52% needs a core narrower than the partitions) | floorplan check, 85dcbbf |
+| clk_1g setup at SS, placed top (partitions by their view) | 0 ps | +58.4 ps; clk_reg +541 ps | place-banteng, 85dcbbf |
+| Top global route overflow (DR-11 band) | none | none in all (same floorplan, earlier partition view) | runs/banteng-place.rst, 3af670e |
+| Top clock tree | skew 100 ps across levels | 823 ps before repair; hold repair stopped at -405 ps | runs/banteng-cts.rst, f5cdd98 |
+| SLVT share of cells | at most 32% | 4.8% partition, 4.1% top (placed) | utilization report, 887e696 |
+| Idle over full-load standard-cell power | at most 15% | 5.2%, an estimate on placed netlists without tree or wires | idle-power-ratio, 887e696 |
+| Scan shift through every chain | every chain shifts | 8 of 8 partition chains, 4 of 4 top chains (placed netlists) | scan-shift, 098a85e |
+| No control output unknown after reset | none | none (gate netlists after synthesis) | four-state, 098a85e |
+| IR drop, DRC, LVS, full sign-off | see the specification | not run: no routed database at either level | |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. Both settings are far above the planned
 27,000 cells. The largest parts are the AES core with twenty table S-boxes built for depth (about 14,000 cells), the
@@ -45,15 +52,19 @@ frame slots (1,917 flops).
 
 ## Status
 
-- Function: the testbench passes all eleven runs on the RTL and on the design as Yosys reads it. The stamp latency is
-  16 cycles in every run and the workload reaches 12.8 Gb/s with the AES cores never idle.
-- Layout: `egress_port` is placed with scan chains (8 chains of 1,424 or 1,425 flops, lockup latches where a chain
-  changes domain) and meets setup at placement in every clock. The top is placed on the partition's abstract with four chains, but misses clk_1g by 1,219 ps in the
-  association lookup's control and does not route: the west register and scan pins beside port 0 send their nets
-  over the partition. The top's core is set by the row of partitions, so 52% top utilization cannot be met with
-  partitions of this size.
-- Not run yet: clock tree, routing, GDS, the full `signoff run` of either level, gate-level simulation, power, IR drop,
-  the scan shift simulation and the four-state simulation.
+- Function: the testbench passes all eleven runs on the RTL. The stamp latency is 16 cycles in every run and the
+  workload reaches 12.8 Gb/s with the AES cores never idle. The top's lookup was pipelined one stage deeper to meet
+  clk_1g, which moves frames to the partitions one cycle later.
+- Partition: clock tree, repair one corner a session and global route are done (`make cts-egress_port`,
+  `groute-egress_port`). The divider's clock registers and the clock muxes' test inputs take the root clock, which
+  brought the divided clocks within about 110 ps (clk_500) and 270 ps (clk_250) of clk_1g; the specification's 80 ps
+  at crossings is missed. The first detailed route stayed at 34 or 35 shorts at the banks' pin edges from the tenth
+  iteration on and hit its three-hour limit before writing a database; the router now stops after ten iterations.
+- Top: places at +58.4 ps with a west channel for the register and scan nets, and global-routes with no overflow. Its
+  first clock tree reaches the band's registers up to 1,089 ps against 296 ps at the partition pins, and hold repair
+  stops at its buffer limit on the transmit ready inputs.
+- Not run yet: the full `signoff run` of either level, GDS, gate-level simulation on final netlists, power, IR drop
+  and flat timing on routed results. `make signoff` holds the whole sequence.
 - Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
 
 ## Using the repository
@@ -64,12 +75,15 @@ frame slots (1,917 flops).
 | `make bench` | Builds the top-level testbench with Verilator and runs its eleven cases |
 | `make model-check` | Checks the reference model against the published test vectors |
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
-| `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | Flow stages of `egress_port` or `banteng`, each saving a database under build/LEVEL |
+| `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `droute-LEVEL`, `final-LEVEL` | Flow stages of `egress_port` or `banteng`, each saving a database under build/LEVEL; the top's stages after placement take the finished partition's views with `PARTITION_SOURCE=final` |
+| `make signoff` | Both levels to GDS, `signoff run` on each, then the project's own checks: scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode of both levels under build/handoff |
+| `make scan-shift-LEVEL`, `four-state-LEVEL`, `flat-timing`, `clock-skew`, `utilization`, `idle-power-ratio`, `ir-sum` | The project's own checks one by one; each has a `-fails` target that must reject a planted bad input |
 | `make check-floorplan-egress_port` | Holds the placed partition to the floorplan and scan targets |
 | `make picture-egress_port` | Renders doc/images/egress_port_placed.png |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
-Verilator 5, KLayout's Python module, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
+Verilator 5, Icarus Verilog (four-state check), KLayout's Python module, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
 `rumur` (Debian package) is needed only for `make model`.
 
 | Folder | Contents |
