@@ -114,3 +114,58 @@ Runs
      - not run
      - placed at 58%
      - exit 0; mutants PASS with four survivors; the tkeep change moved placement, so clk_1g margin is placement noise
+   * - clock tree, repair, global route, by stage
+     - a1f58c1
+     - egress_port
+     - global route
+     - -21.9 (clk_1g, global-route parasitics)
+     - -674
+     - -3.8
+     - 0
+     - not run
+     - 12,610 (62%, after repair)
+     - egress_port-route.rst
+   * - detailed route, 64 iterations
+     - a1f58c1
+     - egress_port
+     - detailed route, stopped by its three-hour limit
+     - 
+     - 
+     - 
+     - 
+     - 34 (last iteration)
+     - 
+     - egress_port-route.rst
+   * - lookup pipeline and second floorplan, scratch build
+     - 3af670e
+     - banteng
+     - global route
+     - +105.5 (clk_1g, placed)
+     - 0
+     - -8.6
+     - 0
+     - not run
+     - 
+     - banteng-place.rst
+   * - mutant check
+     - 3af670e
+     - banteng
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutant-survivors.rst
+   * - place and clock tree
+     - f5cdd98
+     - banteng
+     - clock tree, repair stopped
+     - -57 (clk_1g, after repair)
+     - -120
+     - -405
+     - not routed
+     - not run
+     - 
+     - banteng-cts.rst
