@@ -96,3 +96,25 @@ The transmit clocks' figure came from the partition's view. Written from the pla
 placement, and the top subtracts it from every output arc (405 - 10,070 = -9,665 ps). It hides every partition output
 path at the top. With 0 in a copy of the view, tx0_clk read +1,873 ps, and a scan wire from port 3 to the west edge
 missed by 37 ps. The views are now written from the finished partition, after its clock tree.
+
+Committed flow
+--------------
+
+``make place-banteng route-banteng`` at commit 85dcbbf, with the partition that CI placed at 191fa8a (its footprint
+0.2 um wider and 0.5 um taller than before) and views written from that partition's clock-tree database: core
+461.16 x 230.58 um, 21.6% utilization, four chains of 979 or 980 flops, floorplan check passed. Placed, clk_1g read
++58.4 ps and clk_reg +541 ps, shift mode +2,189 ps, hold -8.7 ps before repair. Global route:
+
+.. code-block:: text
+
+   Total          3437149        555413           16.16%             0 /  0 /  0
+   [INFO FLW-0050] 0 congested gcells, 0 of them above the partitions (y > 210.87 um)
+   clock      setup_wns_ps setup_tns_ps hold_wns_ps    failing
+   clk_1g      25.039026          0.0  -8.599918          0
+   clk_reg    554.848816          0.0   18.70652          0
+   tx0_clk     1850.5896          0.0 554.683044          0
+   tx1_clk    1850.825073          0.0 554.803162          0
+   tx2_clk    1851.07605          0.0  554.84436          0
+   tx3_clk    1849.829468          0.0 554.715149          0
+
+The transmit clocks' figures are now valid, since the views carry the built tree's clock path.

@@ -37,7 +37,7 @@ Figures from the run named in the last column; runs/ holds the records.
 | Partition detailed route | clean | 34 or 35 violations from iteration 10 to 64, shorts at the banks' pin edges; no database written (time limit) | runs/egress_port-route.rst, a1f58c1 |
 | Top utilization and aspect ratio | 52%, 2:1 | 21.6%, 2.00 (52% needs a core narrower than the partitions) | floorplan check, 85dcbbf |
 | clk_1g setup at SS, placed top (partitions by their view) | 0 ps | +58.4 ps; clk_reg +541 ps | place-banteng, 85dcbbf |
-| Top global route overflow (DR-11 band) | none | none in all (same floorplan, earlier partition view) | runs/banteng-place.rst, 3af670e |
+| Top global route overflow (DR-11 band) | none | none in all; clk_1g +25.0 ps, tx0_clk to tx3_clk +1,850 ps at global route | runs/banteng-place.rst, 85dcbbf |
 | Top clock tree | skew 100 ps across levels | 823 ps before repair; hold repair stopped at -405 ps | runs/banteng-cts.rst, f5cdd98 |
 | SLVT share of cells | at most 32% | 4.8% partition, 4.1% top (placed) | utilization report, 887e696 |
 | Idle over full-load standard-cell power | at most 15% | 5.2%, an estimate on placed netlists without tree or wires | idle-power-ratio, 887e696 |
