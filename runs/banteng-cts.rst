@@ -12,6 +12,11 @@ stopped in hold repair at its buffer limit (RSZ-0060) after 4,532 hold buffers, 
 -405 ps left at ``u_port1/tx_tready``. The transmit ready enters on the top's port against ``tx1_clk`` and is
 captured in the partition by ``clk_1g``, whose view places it 700 ps behind the port.
 
+The path report of a band register shows where the 1,089 ps come from: the builder put a chain of 34 delay buffers
+(750 ps) ahead of the ungated ``clk_1g`` register tree, which then adds 170 ps, so that those registers land near
+943 to 1,109 ps, well past the 708 ps at which the partitions' own registers see the clock. The fall edge reads
+-186 ps at ``u_port0/clk_1g``, which suggests the views' fall-edge clock path is also taken into the balance.
+
 The top therefore stops after its clock tree. What it needs is a trunk that reaches the partitions early and the
 band's registers at the partition registers' latency, and a decision on the transmit ready's hold across the two
 clocks.
