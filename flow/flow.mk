@@ -130,10 +130,10 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $$(BLOCK_GDS_$$*)
 		--output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) $(abspath $(BLOCK_LEFS_$*)) --reference-dir $(abspath $(@D)) \
 		> $(@D)/gds.log 2>&1
 	GDS_ALLOW_EMPTY='fake.*' timeout 3600 klayout -zz -rd design_name=$* -rd in_def=$(@D)/final.def \
-		-rd in_files="$(KIT_GDS) $(BLOCK_GDS_$*)" -rd seal_file="" -rd out_file=$@.tmp \
+		-rd in_files="$(KIT_GDS) $(BLOCK_GDS_$*)" -rd seal_file="" -rd out_file=$(@D)/final.part.gds \
 		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 \
 		|| (tail -20 $(@D)/gds.log; exit 1)
-	mv $@.tmp $@
+	mv $(@D)/final.part.gds $@
 
 # hand-off views of a finished level: GDS, LEF, netlist, SPEF, Liberty by corner (one corner a session), SDC by mode
 HANDOFF_ROOT = $(BUILD_ROOT)/handoff
