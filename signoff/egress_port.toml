@@ -82,3 +82,13 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+[[allow]]
+what = "unread_input"
+names = ["ing_keep[0]"]
+reason = "keep is contiguous from byte 0, so bit 0 is set in every word and the byte count needs bits 7 to 1 only"

@@ -3,10 +3,12 @@ source $::env(FLOW_DIR)/lib/checks.tcl
 
 read_db $build_dir/routed.odb
 
-# fill after routing: the fillers have no pins
+# fill after routing: the fillers have no pins, and each threshold's rows need their own
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 global_connect
