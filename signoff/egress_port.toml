@@ -92,3 +92,16 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 what = "unread_input"
 names = ["ing_keep[0]"]
 reason = "keep is contiguous from byte 0, so bit 0 is set in every word and the byte count needs bits 7 to 1 only"
+
+# the scan chains are stitched after synthesis, and functional mode holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_base.u_release_sync.meta", "u_reset_base.u_release_sync.q"]
+reason = "the raw core reset is asserted at any time and released through the partition's own two-flop synchronizer"

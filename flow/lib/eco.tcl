@@ -50,7 +50,7 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 70 "[dict size $touched] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/$::env(STAGE)_drc.rpt \
   -verbose 1
 global_connect
