@@ -10,8 +10,8 @@ the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz cloc
 <img src="doc/images/egress_port_placed.png" width="160" alt="egress_port after global placement: the two banks in the northern corners">
 
 The picture shows `egress_port` after global placement at a69b360 (99.4 x 204.4 um core), with its two banks in the northern
-corners. The design is **not signed off**. The partition has been taken through its clock tree, repair and global
-route; the top through placement and its first clock tree. What is open is listed under Status and in
+corners. The design is **not signed off**. The partition has been taken to GDS and through a whole sign-off run, which
+fails; the top through placement and its first clock tree. What is open is listed under Status and in
 `signoff/pending`.
 
 RTL is frozen at commit 3af670e. A later RTL change needs a reason from a report, a review or a failing test.
@@ -34,7 +34,10 @@ Figures from the run named in the last column; runs/ holds the records.
 | Partition hold after repair | 0 ps | +10 ps at SS; FF and shift repaired to +10 ps | runs/egress_port-route.rst, a1f58c1 |
 | Partition global route | no overflow | none; clk_1g -21.9 ps, clk_250 -19.2 ps, hold -3.8 ps at SS | runs/egress_port-route.rst, a1f58c1 |
 | Skew between clk_1g and a divided clock at crossings | at most 80 ps | about 110 ps (clk_500) and 270 ps (clk_250), from path reports | runs/egress_port-route.rst, a1f58c1 |
-| Partition detailed route | clean | 34 or 35 violations from iteration 10 to 64, shorts at the banks' pin edges; no database written (time limit) | runs/egress_port-route.rst, a1f58c1 |
+| Partition detailed route | clean | 37 violations after ten iterations (35 shorts, 2 spacing), all at the banks' pin edges | runs/egress_port-route.rst, f641465 |
+| Partition setup and hold at sign-off (routed, extracted) | 0 ps | setup -25 ps at SS (22 of 22,956 endpoints); hold -18 ps at SS, -12 ps at FF (6 endpoints, scan input) | runs/egress_port-signoff.rst, f641465 |
+| Partition whole sign-off run | SIGNOFF PASS | FAIL: mutants 83.3% (25 of 30); open routing, lvs (11 shorts), slack, clocks, electrical; drc, power, ir, gatesim, grid, macros and corners pass | runs/egress_port-signoff.rst, f641465 |
+| Partition power in the workload window | | 24.95 mW | runs/egress_port-signoff.rst, f641465 |
 | Top utilization and aspect ratio | 52%, 2:1 | 21.6%, 2.00 (52% needs a core narrower than the partitions) | floorplan check, 85dcbbf |
 | clk_1g setup at SS, placed top (partitions by their view) | 0 ps | +58.4 ps; clk_reg +541 ps | place-banteng, 85dcbbf |
 | Top global route overflow (DR-11 band) | none | none in all; clk_1g +25.0 ps, tx0_clk to tx3_clk +1,850 ps at global route | runs/banteng-place.rst, 85dcbbf |
@@ -43,7 +46,7 @@ Figures from the run named in the last column; runs/ holds the records.
 | Idle over full-load standard-cell power | at most 15% | 5.2%, an estimate on placed netlists without tree or wires | idle-power-ratio, 887e696 |
 | Scan shift through every chain | every chain shifts | 8 of 8 partition chains, 4 of 4 top chains (placed netlists) | scan-shift, 098a85e |
 | No control output unknown after reset | none | none (gate netlists after synthesis) | four-state, 098a85e |
-| IR drop, DRC, LVS, full sign-off | see the specification | not run: no routed database at either level | |
+| Top IR drop, DRC, LVS, full sign-off | see the specification | not run: the top stops after its clock tree | |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. Both settings are far above the planned
 27,000 cells. The largest parts are the AES core with twenty table S-boxes built for depth (about 14,000 cells), the
@@ -55,16 +58,16 @@ frame slots (1,917 flops).
 - Function: the testbench passes all eleven runs on the RTL. The stamp latency is 16 cycles in every run and the
   workload reaches 12.8 Gb/s with the AES cores never idle. The top's lookup was pipelined one stage deeper to meet
   clk_1g, which moves frames to the partitions one cycle later.
-- Partition: clock tree, repair one corner a session and global route are done (`make cts-egress_port`,
-  `groute-egress_port`). The divider's clock registers and the clock muxes' test inputs take the root clock, which
+- Partition: clock tree, repair one corner a session, global and detailed route, fill and GDS are done
+  (`make final-egress_port`), and a whole `signoff run` has been made (runs/egress_port-signoff.rst). The divider's clock registers and the clock muxes' test inputs take the root clock, which
   brought the divided clocks within about 110 ps (clk_500) and 270 ps (clk_250) of clk_1g; the specification's 80 ps
-  at crossings is missed. The first detailed route stayed at 34 or 35 shorts at the banks' pin edges from the tenth
-  iteration on and hit its three-hour limit before writing a database; the router now stops after ten iterations.
+  at crossings is missed. Detailed routing leaves 37 violations at the banks' pin edges, 11 of them shorts that lvs
+  traces; the router stops after ten iterations, since the next 54 changed nothing.
 - Top: places at +58.4 ps with a west channel for the register and scan nets, and global-routes with no overflow. Its
   first clock tree reaches the band's registers up to 1,089 ps against 296 ps at the partition pins, and hold repair
   stops at its buffer limit on the transmit ready inputs.
-- Not run yet: the full `signoff run` of either level, GDS, gate-level simulation on final netlists, power, IR drop
-  and flat timing on routed results. `make signoff` holds the whole sequence.
+- Not run yet: the top's routing, GDS and sign-off, and the own checks on final netlists (flat timing needs both
+  levels). `make signoff` holds the whole sequence.
 - Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
 
 ## Using the repository
