@@ -17,7 +17,16 @@ check_supplies
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+
+# the netlist leaves out the cells that have no logic
+set physical {}
+foreach master $fillers {
+  lappend physical $master
+}
+foreach vt {R L SL} {
+  lappend physical TAPCELL_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $physical $build_dir/final.v
 
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
