@@ -73,5 +73,10 @@ rules:
    Design area 12610 um^2 62% utilization.
 
 Setup came out 94 ps better than at global route. Hold went from +10 ps to -78 ps: the repair judged hold on
-placement parasitics with clock wires priced on M5, and the routed clock nets differ. The ECO stage
-(flow/lib/eco.tcl) is written for that repair and has not been run.
+placement parasitics with clock wires priced on M5, and the routed clock nets differ. Sign-off's own
+extraction reads hold -18 ps at SS on six scan-input endpoints, so most of that figure was the flow's estimate.
+
+The ECO stage (``make eco-egress_port``, flow/lib/eco.tcl) was started on the routed database: at SS it found 396
+hold endpoints, inserted 168 buffers, and after legalisation 1,305 nets had to be routed again. Its first attempt
+stopped when the incremental global route reported congestion (GRT-0116), and the second, with congestion allowed,
+was stopped in its incremental detailed route to free the machine. No result of it is in the finished partition.

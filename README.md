@@ -36,7 +36,8 @@ Figures from the run named in the last column; runs/ holds the records.
 | Skew between clk_1g and a divided clock at crossings | at most 80 ps | about 110 ps (clk_500) and 270 ps (clk_250), from path reports | runs/egress_port-route.rst, a1f58c1 |
 | Partition detailed route | clean | 37 violations after ten iterations (35 shorts, 2 spacing), all at the banks' pin edges | runs/egress_port-route.rst, f641465 |
 | Partition setup and hold at sign-off (routed, extracted) | 0 ps | setup -25 ps at SS (22 of 22,956 endpoints); hold -18 ps at SS, -12 ps at FF (6 endpoints, scan input) | runs/egress_port-signoff.rst, f641465 |
-| Partition whole sign-off run | SIGNOFF PASS | FAIL: mutants 83.3% (25 of 30); open routing, lvs (11 shorts), slack, clocks, electrical; drc, power, ir, gatesim, grid, macros and corners pass | runs/egress_port-signoff.rst, f641465 |
+| Partition whole sign-off run | SIGNOFF PASS | FAIL, 17 checks pass; open: mutants 83.3% (25 of 30), rtl (3,139 registers), routing, lvs (11 shorts), slack, clocks, electrical | runs/egress_port-signoff.rst, 4423c36 |
+| Partition IR drop (static) | at most 2% | 0.22% on VDD and VSS | runs/egress_port-signoff.rst, 4423c36 |
 | Partition power in the workload window | | 24.95 mW | runs/egress_port-signoff.rst, f641465 |
 | Top utilization and aspect ratio | 52%, 2:1 | 21.6%, 2.00 (52% needs a core narrower than the partitions) | floorplan check, 85dcbbf |
 | clk_1g setup at SS, placed top (partitions by their view) | 0 ps | +58.4 ps; clk_reg +541 ps | place-banteng, 85dcbbf |
@@ -44,8 +45,8 @@ Figures from the run named in the last column; runs/ holds the records.
 | Top clock tree | skew 100 ps across levels | 823 ps before repair; hold repair stopped at -405 ps | runs/banteng-cts.rst, f5cdd98 |
 | SLVT share of cells | at most 32% | 4.8% partition, 4.1% top (placed) | utilization report, 887e696 |
 | Idle over full-load standard-cell power | at most 15% | 5.2%, an estimate on placed netlists without tree or wires | idle-power-ratio, 887e696 |
-| Scan shift through every chain | every chain shifts | 8 of 8 partition chains, 4 of 4 top chains (placed netlists) | scan-shift, 098a85e |
-| No control output unknown after reset | none | none (gate netlists after synthesis) | four-state, 098a85e |
+| Scan shift through every chain | every chain shifts | 8 of 8 partition chains on its final netlist, 4 of 4 top chains on its placed netlist | scan-shift, bf0e9e4 |
+| No control output unknown after reset | none | none (partition final netlist, top synthesized netlist) | four-state, bf0e9e4 |
 | Top IR drop, DRC, LVS, full sign-off | see the specification | not run: the top stops after its clock tree | |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. Both settings are far above the planned
