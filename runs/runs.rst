@@ -169,3 +169,36 @@ Runs
      - not run
      - 
      - banteng-cts.rst
+   * - detailed route (ten iterations), fill, stream-out
+     - f641465
+     - egress_port
+     - GDS
+     - +71.7 (clk_1g, extracted)
+     - 0
+     - -77.9 (flow's extraction)
+     - 0
+     - 37 (route)
+     - 11,130 (cells), die 21,069
+     - egress_port-route.rst
+   * - whole sign-off run
+     - f641465
+     - egress_port
+     - sign-off
+     - -25 (setup, SS)
+     - -105
+     - -18.5
+     - 0
+     - 37 route violations; deck clean on 47 windows
+     - 11,130
+     - egress_port-signoff.rst
+   * - whole sign-off run, recorded
+     - 4423c36
+     - egress_port
+     - sign-off
+     - -25 (setup, SS)
+     - -105
+     - -18.5
+     - 0
+     - 37 route violations; deck clean on 47 windows
+     - 11,130
+     - egress_port-signoff.rst, signoff.csv
