@@ -63,12 +63,14 @@ frame slots (1,917 flops).
   (`make final-egress_port`), and a whole `signoff run` has been made (runs/egress_port-signoff.rst). The divider's clock registers and the clock muxes' test inputs take the root clock, which
   brought the divided clocks within about 110 ps (clk_500) and 270 ps (clk_250) of clk_1g; the specification's 80 ps
   at crossings is missed. Detailed routing leaves 37 violations at the banks' pin edges, 11 of them shorts that lvs
-  traces; the router stops after ten iterations, since the next 54 changed nothing.
+  traces; the router stops after ten iterations, since the next 54 changed nothing. The sign-off run passes 17
+  checks, IR drop among them (0.22%), and fails the partition's mutant bar at 83.3%, with five survivors that have
+  no better test yet.
 - Top: places at +58.4 ps with a west channel for the register and scan nets, and global-routes with no overflow. Its
   first clock tree reaches the band's registers up to 1,089 ps against 296 ps at the partition pins, and hold repair
   stops at its buffer limit on the transmit ready inputs.
-- Not run yet: the top's routing, GDS and sign-off, and the own checks on final netlists (flat timing needs both
-  levels). `make signoff` holds the whole sequence.
+- Not run yet: the top's routing, GDS and sign-off, and the own checks that need both levels' final netlists (flat
+  timing, clock skew, idle power ratio, IR sum). Scan shift and four-state pass on the partition's final netlist. `make signoff` holds the whole sequence.
 - Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
 
 ## Using the repository
