@@ -57,7 +57,7 @@ $(BUILD_ROOT)/egress_port/egress_port.lef: $(PARTITION_DB) flow/lib/abstract.tcl
 		|| (grep -E 'ERROR|FLW' $(@D)/abstract.log; exit 1)
 
 # one corner a session, since with several loaded every view takes the slow clock-to-output
-$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(PARTITION_DB) constraints/egress_port.view.sdc flow/lib/timing_view.tcl
+$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(PARTITION_DB) constraints/egress_port.view.sdc flow/lib/timing_view.tcl flow/lib/forwarded_clock.tcl
 	$(call flow_env,egress_port) SOURCE_DB=$< CORNER=$* $(OPENROAD) -log $(@D)/timing_view.$*.log flow/lib/timing_view.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/timing_view.$*.log; exit 1)
 
@@ -85,7 +85,7 @@ check-floorplan-fails: $(BUILD_ROOT)/egress_port/placed.odb
 cts-%: $(BUILD_ROOT)/%/cts.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/cts_tree.odb $(BUILD_ROOT)/%/cts.odb
 
-$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl
+$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl $$(wildcard flow/$$*/cts_balance.tcl)
 	$(call flow_env,$*) $(OPENROAD) -log $(@D)/cts_tree.log flow/lib/cts.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/cts_tree.log; exit 1)
 
@@ -137,8 +137,10 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $$(BLOCK_GDS_$$*)
 
 # hand-off views of a finished level: GDS, LEF, netlist, SPEF, Liberty by corner (one corner a session), SDC by mode
 HANDOFF_ROOT = $(BUILD_ROOT)/handoff
-handoff-%: $(BUILD_ROOT)/%/final.gds flow/lib/handoff.tcl
+HANDOFF_VIEWS_egress_port = $(PARTITION_VIEWS)
+handoff-%: $(BUILD_ROOT)/%/final.gds flow/lib/handoff.tcl $$(HANDOFF_VIEWS_$$*)
 	mkdir -p $(HANDOFF_ROOT)/$*
+	$(if $(HANDOFF_VIEWS_$*),cp $(HANDOFF_VIEWS_$*) $(HANDOFF_ROOT)/$*/)
 	cp $(BUILD_ROOT)/$*/final.gds $(HANDOFF_ROOT)/$*/$*.gds
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_ROOT)/$*/
 	for corner in SS TT FF; do \
@@ -148,7 +150,7 @@ handoff-%: $(BUILD_ROOT)/%/final.gds flow/lib/handoff.tcl
 	ls -l $(HANDOFF_ROOT)/$*
 
 handoff:
-	$(MAKE) handoff-egress_port
+	$(MAKE) PARTITION_SOURCE=final handoff-egress_port
 	$(MAKE) PARTITION_SOURCE=final handoff-banteng
 
 # hold repair on the routed database, one corner a session; the finished level is made from its result

@@ -23,6 +23,11 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
+# a level's own trunk balancing, where it has one
+if {[file exists $::env(FLOW_DIR)/$level/cts_balance.tcl]} {
+  source $::env(FLOW_DIR)/$level/cts_balance.tcl
+}
+
 # The divider's clock registers and the clock muxes' test inputs take the clock at the root, ahead of the tree,
 # so that the divided clocks reach their registers about when clk_1g reaches its own, in both modes. The tree
 # builder balances them as ordinary leaves otherwise, and the divided trees then run 250 ps late.

@@ -32,3 +32,10 @@ if {$routed} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/$level.$corner.lib
+
+# forwarded clocks leave the view through one combinational clock arc each: the partition's tx_clk
+source $::env(FLOW_DIR)/lib/forwarded_clock.tcl
+set forwarded_clocks [dict get {egress_port {tx_clk clk_1g} banteng {}} $level]
+foreach {pin_name clock_name} $forwarded_clocks {
+  combine_forwarded_clock_arcs $build_dir/$level.$corner.lib $pin_name $clock_name
+}
