@@ -66,7 +66,8 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=sync"
+      "+test=sync",
+      "+test=oversize"
     ]
   },
   "spec": "doc/specification.rst",

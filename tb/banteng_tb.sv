@@ -1267,6 +1267,14 @@ module banteng_tb;
           void'(queue_frame(port, i % 4, i % 3 != 2, sync_frame(58), 0));
       wait_drained();
       check_counters();
+
+      // largest time step
+      configure_time(32'hFFFF_FFFF, 64'h0000_0000_8000_0000);
+      for (int port = 0; port < PORTS; port++)
+        for (int format = 0; format < 5; format++)
+          void'(queue_frame(port, format % 4, format != 4, sync_frame(lengths[(format + port) % 5]), 0));
+      wait_drained();
+      check_counters();
     endtask
 
     static task run_registers();
