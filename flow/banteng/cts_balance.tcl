@@ -68,6 +68,8 @@ proc balance_branches {clock_name partition_pins internal} {
   # gate's own clock path shifts its whole branch, and the ungated registers share the chain at their root.
   set arrivals [dict create]
   set paths [dict create]
+  set gate_paths [dict create]
+  set leaf_arrivals [dict create]
   set users [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -82,10 +84,12 @@ proc balance_branches {clock_name partition_pins internal} {
     lassign [balance_branch_of [$inst findITerm CLK]] branch delay_buffers
     if {[string match ICG* $master]} {
       set user [$inst getName]
-      dict set paths $user $delay_buffers
+      dict set gate_paths $user $delay_buffers
     } else {
       set user $branch
-      dict lappend arrivals $branch [balance_rise_arrival $pin]
+      set arrival [balance_rise_arrival $pin]
+      dict lappend arrivals $branch $arrival
+      dict lappend leaf_arrivals $branch [[[$inst findITerm CLK] getNet] getName] $arrival
       if {![dict exists $paths $branch]} {
         dict set paths $branch $delay_buffers
       } else {
@@ -103,40 +107,165 @@ proc balance_branches {clock_name partition_pins internal} {
     }
   }
 
-  set removed {}
+  # each branch's lateness against the partitions, by the latest of its leaf nets, since the padding that
+  # follows can only delay the others
+  set excess [dict create]
   dict for {branch values} $arrivals {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    # a gated branch moves with its gate's clock path, the ungated one with its own chain
-    set owner $branch
-    if {![dict exists $paths $owner]} {
-      utl::error FLW 76 "no clock path is known for branch $branch"
+    set latest 0.0
+    foreach {net net_values} [dict get $leaf_arrivals $branch] {
+      dict lappend by_net $net $net_values
     }
-    set chain {}
-    foreach name [dict get $paths $owner] {
-      if {[dict keys [dict get $users $name]] eq [list $owner]} {
-        lappend chain $name
+    dict for {net net_values} $by_net {
+      set latest [expr {max($latest, [tcl::mathop::+ {*}$net_values] / [llength $net_values])}]
+    }
+    unset by_net
+    dict set excess $branch [expr {$latest - $target}]
+    utl::info FLW 72 [format "%s branch %s: %d registers at %.0f ps mean, latest leaf net at %.0f ps, against %.0f ps" \
+      $clock_name $branch [llength $values] $mean $latest $target]
+  }
+
+  # A delay buffer goes when every branch that it serves is late by more than half its delay, and it serves
+  # each of them whole. Buffers that serve several branches are taken first, since they move all of them.
+  set ranked {}
+  dict for {name served} $users {
+    lappend ranked [list [dict size $served] $name]
+  }
+  set removed {}
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]] {
+    set name [lindex $entry 1]
+    set served [dict keys [dict get $users $name]]
+    set delay [expr {[balance_rise_arrival [get_pins $name/Y]] - [balance_rise_arrival [get_pins $name/A]]}]
+    set removable 1
+    foreach branch $served {
+      if {![dict exists $excess $branch] || [dict get $excess $branch] < $delay / 2.0} {
+        set removable 0
+        continue
+      }
+      # only a buffer that every register of the branch passes moves the branch as a whole
+      set whole [expr {[dict exists $paths $branch] && $name in [dict get $paths $branch]}]
+      if {!$whole && !([dict exists $gate_paths $branch] && $name in [dict get $gate_paths $branch])} {
+        set removable 0
       }
     }
-    set excess [expr {$mean - $target}]
-    set count 0
-    set shift 0.0
-    foreach name $chain {
-      set delay [expr {[balance_rise_arrival [get_pins $name/Y]] - [balance_rise_arrival [get_pins $name/A]]}]
-      if {$shift + $delay / 2.0 > $excess} {
-        break
-      }
-      set shift [expr {$shift + $delay}]
-      lappend removed $name
-      incr count
+    if {!$removable} {
+      continue
     }
-    utl::info FLW 72 [format "%s branch %s: %d registers at %.0f ps mean against %.0f ps; %d of its %d delay buffers taken out, %.0f ps" \
-      $clock_name $branch [llength $values] $mean $target $count [llength $chain] $shift]
+    foreach branch $served {
+      dict set excess $branch [expr {[dict get $excess $branch] - $delay}]
+    }
+    lappend removed $name
+  }
+  dict for {branch late} $excess {
+    utl::info FLW 77 [format "%s branch %s: %.0f ps from the partitions' mean once balanced" $clock_name $branch $late]
   }
   # remove_buffers with no names strips every buffer in the design, the clock tree too
   if {[llength $removed] > 0} {
     remove_buffers {*}$removed
   }
-  return [llength $removed]
+  return [list $target [llength $removed]]
+}
+
+# The tree builder's leaf nets can lie 200 ps apart within one branch, where repair_clock_nets buffered
+# the long wires of some subtrees and not others. Each subtree whose latest sink is early by more than half
+# a buffer gets a chain of clock buffers at its input, as high in the tree as it can go. Subtrees above a
+# clock gate or a partition's clock pin are left alone; those follow their own balancing. clk_1g is padded
+# up to the partitions' mean, and clk_reg, which meets clk_1g only through synchronizers, up to its own
+# latest subtree.
+proc balance_pad {clock_name target buffer_master buffer_delay} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+
+  set latest [dict create]
+  set parent [dict create]
+  set blocked [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set sink [sta::sta_to_db_pin $pin]
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name} {
+      continue
+    }
+    set hold_still [expr {[string match ICG* [$master getName]] || [$master getName] eq "egress_port"}]
+    set arrival [balance_rise_arrival $pin]
+    set child ""
+    set iterm $sink
+    while 1 {
+      set driver ""
+      foreach each [[$iterm getNet] getITerms] {
+        if {[$each isOutputSignal]} {
+          set driver [$each getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set name [$driver getName]
+      if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+        dict set latest $name $arrival
+      }
+      if {$hold_still} {
+        dict set blocked $name 1
+      }
+      if {$child ne ""} {
+        dict set parent $child $name
+      }
+      set child $name
+      set iterm [$driver findITerm A]
+    }
+  }
+
+  set children [dict create]
+  set roots {}
+  dict for {name late} $latest {
+    if {[dict exists $parent $name]} {
+      dict lappend children [dict get $parent $name] $name
+    } else {
+      lappend roots $name
+    }
+  }
+
+  # a clock of its own is padded up to its latest subtree
+  if {$target eq "latest"} {
+    set target [lindex [lsort -real -decreasing [dict values $latest]] 0]
+  }
+  set inserted 0
+  set queue {}
+  foreach root $roots {
+    lappend queue [list $root 0.0]
+  }
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] name shift
+    set queue [lrange $queue 1 end]
+    set room [expr {$target - [dict get $latest $name] - $shift}]
+    if {![dict exists $blocked $name] && $room >= $buffer_delay / 2.0} {
+      set count [expr {int(round($room / $buffer_delay))}]
+      set buffer [$block findInst $name]
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      $input disconnect
+      for {set index 0} {$index < $count} {incr index} {
+        set pad [odb::dbInst_create $block $buffer_master clkpad_${inserted}_$clock_name]
+        $pad setLocation {*}[$buffer getLocation]
+        $pad setPlacementStatus PLACED
+        [$pad findITerm A] connect $net
+        set net [odb::dbNet_create $block clkpadnet_${inserted}_$clock_name]
+        $net setSigType CLOCK
+        [$pad findITerm Y] connect $net
+        incr inserted
+      }
+      $input connect $net
+      set shift [expr {$shift + $count * $buffer_delay}]
+    }
+    if {[dict exists $children $name]} {
+      foreach child [dict get $children $name] {
+        lappend queue [list $child $shift]
+      }
+    }
+  }
+  return $inserted
 }
 
 set partition_clock_pins [get_pins u_port*/clk_1g]
@@ -146,5 +275,9 @@ if {[llength $partition_clock_pins] != 4} {
 set internal_latency [balance_internal_latency [lindex [block_libraries $corner] 0] clk_1g]
 utl::info FLW 74 "partition clock latency from its view: $internal_latency ps"
 estimate_parasitics -placement
-set taken [balance_branches clk_1g $partition_clock_pins $internal_latency]
+lassign [balance_branches clk_1g $partition_clock_pins $internal_latency] target taken
 utl::info FLW 75 "$taken delay buffers taken out of the clk_1g tree"
+set padded [balance_pad clk_1g $target [[ord::get_db] findMaster $clock_buffer] 24.5]
+utl::info FLW 78 "$padded clock buffers put ahead of early clk_1g subtrees"
+set padded [balance_pad clk_reg latest [[ord::get_db] findMaster $clock_buffer] 24.5]
+utl::info FLW 78 "$padded clock buffers put ahead of early clk_reg subtrees"

@@ -71,19 +71,20 @@ foreach name $partitions x $partition_x {
 set column_x [expr {[lindex $partition_x 1] + $partition_width}]
 set macro_column [expr {[lindex $partition_x 2] - $column_x}]
 
-# One solid stack at the centre of the column, its top level with the partitions' north edges so that
-# the band stays open from end to end. The packet-number memory is turned to face the band with its
-# pins, and the association register files below it stand in abutting pairs, pins facing the
-# channels on either side.
+# One solid stack at the centre of the column, its top level with the partitions' north edges so that the
+# band stays open from end to end. The packet-number memory is on top, with its pins facing west like the
+# association register files' west column; those stand in abutting pairs below, pins facing the channels on
+# either side. The memories keep their own orientation, since their pins are 24 nm squares on M4 that the
+# router can reach only along an M4 track out of the macro: turned to face the band, the packet-number
+# memory's pins had no access point (DRT-0073).
 set column_center [expr {$column_x + $macro_column / 2.0}]
 set y [expr {$partition_y + $partition_height}]
 set files {}
 foreach inst $memories {
   set master [$inst getMaster]
   if {[$master getName] eq "fakeram7_128x64"} {
-    set width [expr {[$master getHeight] / 1000.0}]
-    set y [expr {$y - [$master getWidth] / 1000.0}]
-    place_macro -macro_name [$inst getName] -orientation R270 -exact -location [list [expr {$column_center - $width / 2.0}] $y]
+    set y [expr {$y - [$master getHeight] / 1000.0}]
+    place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list [expr {$column_center - [$master getWidth] / 1000.0}] $y]
   } else {
     lappend files [$inst getName]
   }
@@ -140,12 +141,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # the deck wants 45 nm between M6 and M7 cuts, wider than pdngen's default array
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeram7_128x64} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
-
-# the turned packet-number memory has its M4 rails upright, beside the M5 straps, so they join the M6 straps
-define_pdn_grid -name turned -macro -cells fakeram7_128x64 -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid turned -layers {M4 M6}
 define_pdn_grid -name partitions -macro -cells $hardened_blocks
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen

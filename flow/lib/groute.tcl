@@ -10,6 +10,20 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_slack $build_dir/groute_unrepaired_slack.rpt
+
+# Repair on the routes' own parasitics. A net that the router takes round a macro can be several times the
+# length that placement estimated: at the top, one from the memory column to the band read 96 fF and cost
+# 830 ps. Legalising then moves cells, whose nets are routed again.
+set_dont_use $dont_use_cells
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute_incremental_congestion.rpt
+check_placement
+global_connect
 write_db $build_dir/groute.odb
 
 estimate_parasitics -global_routing
