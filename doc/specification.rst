@@ -592,23 +592,27 @@ The top's core is then set by the row of partitions, not by its utilization targ
    * - West channel for the register and scan nets
      - 10 um
    * - Macro column between ports 1 and 2
-     - 36 um
+     - 56 um
    * - Transmit strip below the partitions
      - 2.7 um
    * - North band
-     - 21.06 um
+     - 30.78 um
    * - Core
-     - 460.296 x 230.31 um, aspect 2.00
+     - 481.032 x 240.57 um, aspect 2.00
    * - Top cells and macros (flops at 0.36 um\ :sup:`2`)
      - 4,597 um\ :sup:`2`, of which the seven macros take 1,994 um\ :sup:`2`
    * - Top utilization
-     - 21.3%
+     - 15.1%
 
 The specification's 52% would need a core of about 92,600 um\ :sup:`2`, 430.4 x 215.2 um at 2:1, which is narrower
 than the four partitions and the macro column. Even with partitions abutting, a band of 10 um forces a width of
 438.5 um and 36.8%. A first floorplan at 31.7% (29 um column, 12.4 um band, no west channel) overflowed in the band
-and over port 0, where the register and scan nets had no way up. The west channel, the wider column with the
-packet-number memory turned to face the band, and a 21 um band route with no overflow, and the top is held to 21.3%.
+and over port 0, where the register and scan nets had no way up. The west channel, a 36 um column and a 21 um band
+routed with no overflow at placement, but once the clock tree and hold buffers were in, the association register
+files' read nets and the header builder's word select took detours of three to four times their length up the
+column's 9.6 um channels, and a path read -1,782 ps at global route. Each register file brings about 210 pins to
+its channel. The column is now 56 um, which leaves two 19.6 um channels, the band grows to 30.8 um with the 2:1
+core, and global route gives +12 ps with no overflow. The top is held to 15.1%.
 The 52% target stays open. The band's routing is checked by
 a global route before the floorplan is accepted.
 

@@ -7,7 +7,7 @@ source flow/$level/setup.tcl
 # targets of the floorplan
 set plan {
   egress_port {utilization 0.58 top_layer M6 chains 8}
-  banteng {utilization 0.21 top_layer M7 chains 4}
+  banteng {utilization 0.15 top_layer M7 chains 4}
 }
 set misses 0
 proc miss {text} {

@@ -1,7 +1,7 @@
 set hardened_blocks {egress_port}
 set top_routing_layer M7
 set supply_pin_layer M7
-set target_utilization 0.21
+set target_utilization 0.15
 set die_aspect 2.0
 set macro_halo 2.0
 set chain_count 4
@@ -23,4 +23,4 @@ proc pin_side {name} {
 set core_margin 1.08
 set transmit_strip 2.7
 set west_channel 10.0
-set macro_column 36.0
+set macro_column 56.0
