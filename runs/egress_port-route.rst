@@ -80,3 +80,31 @@ The ECO stage (``make eco-egress_port``, flow/lib/eco.tcl) was started on the ro
 hold endpoints, inserted 168 buffers, and after legalisation 1,305 nets had to be routed again. Its first attempt
 stopped when the incremental global route reported congestion (GRT-0116), and the second, with congestion allowed,
 was stopped in its incremental detailed route to free the machine. No result of it is in the finished partition.
+
+Second pass
+-----------
+
+Run from the same placed partition at commit 568a883, on seven threads in a scratch build. The clock tree stage
+now feeds the divider's registers and the clock muxes' test inputs from one clock buffer, enlarges the inverters
+ahead of the muxes and gives the tx_clk port its own buffer. A fifth repair session fixes hold at SS in shift mode,
+and global route repairs on its own parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result at SS
+   * - Clock tree
+     - clk_250 source latency 329 to 383 ps, from 438 to 500 ps
+   * - Repair, five sessions
+     - 3,727 hold buffers (2,202 at SS, 1,512 at FF, 13 in shift mode at FF, none at SS); clk_1g +20.3 ps,
+       clk_250 +75.7 ps, clk_500 +125 ps, hold +11.5 ps
+   * - Global route
+     - no overflow, 579,231 um; -23.8 ps (107 endpoints) before its repair, +10.1 ps after, with 31 buffers,
+       145 cells resized and one cloned
+   * - Detailed route
+     - 2,030 s, 38 violations after ten iterations: 34 shorts and 3 metal-spacing errors at the banks' pin
+       edges, 1 end-of-line keep-out
+   * - Fill and stream-out
+     - clk_1g +71.7 ps, clk_250 +175 ps, clk_500 +277 ps on the kit's extraction rules; the flow's own hold
+       figure -66 ps; no slew, capacitance or fanout violator; 12,605 um2 of cells, 62%

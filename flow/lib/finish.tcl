@@ -3,6 +3,22 @@ source $::env(FLOW_DIR)/lib/checks.tcl
 
 read_db $build_dir/routed.odb
 
+# A port's net carries the port's name. Where the clock tree stage put a buffer ahead of a port, the net that
+# the port left keeps the port's name, and the netlist would then give the port two drivers and a loop.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net ne "NULL" && [$net getName] ne $name} {
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      $other rename ${name}_internal
+      utl::info FLW 66 "net $name, which the port $name does not use, is now ${name}_internal"
+    }
+    $net rename $name
+  }
+}
+
 # fill after routing: the fillers have no pins, and each threshold's rows need their own
 set fillers {}
 foreach vt {R L SL} {
