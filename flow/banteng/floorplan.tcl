@@ -78,7 +78,12 @@ set macro_column [expr {[lindex $partition_x 2] - $column_x}]
 # router can reach only along an M4 track out of the macro: turned to face the band, the packet-number
 # memory's pins had no access point (DRT-0073).
 set column_center [expr {$column_x + $macro_column / 2.0}]
-set y [expr {$partition_y + $partition_height}]
+
+# The memories' pins are 24 nm squares on M4, 60 nm above a multiple of 48 nm from each macro's origin. The
+# stack's top is taken down onto the 48 nm grid so that every pin lies on an M4 track: off the tracks, the
+# router found no path to them (DRT-0255).
+set track_pitch 0.048
+set y [expr {floor(($partition_y + $partition_height) / $track_pitch + 1e-6) * $track_pitch}]
 set files {}
 foreach inst $memories {
   set master [$inst getMaster]
