@@ -20,3 +20,40 @@ The path report of a band register shows where the 1,089 ps come from: the build
 The top therefore stops after its clock tree. What it needs is a trunk that reaches the partitions early and the
 band's registers at the partition registers' latency, and a decision on the transmit ready's hold across the two
 clocks.
+
+Second tree
+-----------
+
+Two causes were found. The partition's views had come from its clock-tree database, and ``write_timing_model``
+gives the forwarded ``tx_clk`` a falling-edge arc whose rise is 503 ps ahead of the edge; the top's generated
+transmit clocks took that negative delay as their latency, which made the transmit ready's hold read -519 ps. The
+views now come from the finished partition and the view step rewrites ``tx_clk`` as one combinational clock arc
+(flow/lib/forwarded_clock.tcl). The transmit ready's hold at the tree then read +11 ps.
+
+The tree builder balances each ``clk_1g`` branch (the ungated registers and each clock gate's registers) to the
+latest of them with chains of delay buffers, and ``repair_clock_nets`` then buffers the long leaf wires of some
+subtrees and not others, about 85 ps a level. flow/banteng/cts_balance.tcl, sourced by the tree stage at the top
+only, measures at SS the partitions' mean (pin arrival plus the view's ``max_clock_tree_path``), takes out delay
+buffers that serve only late branches whole, and puts clock buffers ahead of each subtree whose latest sink is early,
+as high in the tree as it can go. ``clk_reg`` is padded to its own latest subtree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (SS, placement parasitics)
+     - clk_1g register arrivals
+     - Setup before repair
+   * - Builder only, 36 um column
+     - 472 to 811 ps, partitions' registers at 627 ps
+     - -159 ps (first floorplan), -40 ps
+   * - With the balancing step, 36 um column
+     - 594 to 734 ps; 11 delay buffers out, 64 buffers in
+     - -21 ps
+   * - With the balancing step, 56 um column, finished partition (commit 1380854)
+     - every branch's latest leaf net within 12 ps of the partitions' 594 ps mean; 9 out, 39 in (15 on clk_reg)
+     - +49 ps after repair, hold +24 ps
+
+Hold repair, one corner a session, then inserted 1,739 buffers at SS, 2,586 at FF and 1,246 in shift mode at FF.
+Most go to the fabric inputs, whose capture registers lie 40 ps after the mean arrival at FF while they meet it
+at SS, and to the lookup and time-of-day registers. Global route with its own repair: +24.2 ps setup and
+-22.2 ps hold at SS, no overflow.

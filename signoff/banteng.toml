@@ -53,3 +53,27 @@ name = "*"
 modes = ["shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+# the top's own chains are stitched after synthesis, and functional mode holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chained by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_release_sync.meta", "u_core_reset.u_release_sync.q", "u_register_unit.u_core_view.u_release_sync.meta", "u_register_unit.u_core_view.u_release_sync.q"]
+reason = "the raw core reset is asserted at any time and released through two-flop synchronizers on clk_1g"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_unit.u_reg_reset.u_release_sync.meta", "u_register_unit.u_reg_reset.u_release_sync.q"]
+reason = "the raw register reset is asserted at any time and released through a two-flop synchronizer on clk_reg"
