@@ -77,3 +77,39 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_register_unit.u_reg_reset.u_release_sync.meta", "u_register_unit.u_reg_reset.u_release_sync.q"]
 reason = "the raw register reset is asserted at any time and released through a two-flop synchronizer on clk_reg"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers, and the interface ignores bits 1 and 0"
+
+# register bridge between clk_reg and clk_1g: a four-phase handshake whose levels pass two-flop synchronizers,
+# with address, data and answer held stable behind them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_unit.u_core_registers.irq_event", "u_register_unit.u_reg_block.irq_event_ack", "u_register_unit.u_reg_bridge.ack_level", "u_register_unit.u_reg_bridge.req_level"]
+reason = "handshake levels and interrupt events, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_unit.u_reg_bridge.held_wdata", "u_register_unit.u_reg_bridge.held_op", "u_register_unit.u_reg_bridge.held_addr"]
+to = ["u_register_unit.u_reg_bridge.request_wdata", "u_register_unit.u_reg_bridge.request_op", "u_register_unit.u_reg_bridge.request_addr"]
+reason = "the request is held from before the request level rises until the acknowledge returns, and is taken when the synchronized level arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_unit.u_reg_bridge.held_rdata", "u_register_unit.u_reg_bridge.held_err"]
+to = ["u_register_unit.u_reg_bridge.answer_rdata", "u_register_unit.u_reg_bridge.answer_err"]
+reason = "the answer is held from before the acknowledge level rises until the next request, and is taken when the synchronized level arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.rst_n"]
+reason = "each partition releases the raw core reset through its own two-flop synchronizer, which its own sign-off run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_unit.u_reg_block.bridge_addr[2]"]
+to = ["scan_out"]
+reason = "the last register of a scan chain drives its scan output, which carries no functional data"
