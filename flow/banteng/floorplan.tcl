@@ -122,16 +122,6 @@ foreach name $partitions {
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
-# Every port gets a buffer of its own, so that no port meets logic or a partition pin directly. The buffers
-# stand at their pins until global placement takes them.
-set_dont_use $dont_use_cells
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-foreach inst [$block getInsts] {
-  if {[string match BUFx4_ASAP7_75t_R [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus NONE
-  }
-}
-
 replace_scan_flops scan_en
 
 set ::env(TAP_CELL_NAME) $tap_cell
