@@ -77,6 +77,13 @@ picture-egress_port: $(BUILD_ROOT)/egress_port/placed.odb
 	timeout 600 openroad -no_init -exit $(BUILD_ROOT)/egress_port/write_def.tcl > /dev/null
 	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/egress_port/placed.def doc/images/egress_port_placed.png
 
+# layout pictures of the finished levels for the documents
+picture-final-egress_port: $(BUILD_ROOT)/egress_port/final.def
+	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $< doc/images/egress_port_final.png
+
+picture-final-banteng: $(BUILD_ROOT)/banteng/final.def $(BUILD_ROOT)/egress_port/egress_port.lef
+	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $< doc/images/banteng_final.png $(abspath $(BUILD_ROOT)/egress_port/egress_port.lef)
+
 # sign-off: both levels to GDS, the signoff command on each, then the project's own checks on the final netlists
 signoff-egress_port: $(BUILD_ROOT)/egress_port/final.gds
 	signoff run signoff/egress_port.toml -j 4

@@ -155,12 +155,14 @@ handoff:
 	$(MAKE) PARTITION_SOURCE=final handoff-egress_port
 	$(MAKE) PARTITION_SOURCE=final handoff-banteng
 
-# hold repair on the routed database, one corner a session; the finished level is made from its result
+# hold repair on the routed database, one corner a session: SS and FF in functional mode, FF in shift mode
 eco-%: $(BUILD_ROOT)/%/eco.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/eco.odb
 
 $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc flow/lib/eco.tcl
 	$(call flow_env,$*) INPUT=routed STAGE=eco_slow MODE=func CORNER=SS STEPS="hold" $(OPENROAD) \
 		-log $(@D)/eco_slow.log flow/lib/eco.tcl > /dev/null || (grep -E 'ERROR|FLW' $(@D)/eco_slow.log; exit 1)
-	$(call flow_env,$*) INPUT=eco_slow STAGE=eco MODE=func CORNER=FF STEPS="hold" $(OPENROAD) \
+	$(call flow_env,$*) INPUT=eco_slow STAGE=eco_fast MODE=func CORNER=FF STEPS="hold" $(OPENROAD) \
+		-log $(@D)/eco_fast.log flow/lib/eco.tcl > /dev/null || (grep -E 'ERROR|FLW' $(@D)/eco_fast.log; exit 1)
+	$(call flow_env,$*) INPUT=eco_fast STAGE=eco MODE=shift CORNER=FF STEPS="hold" $(OPENROAD) \
 		-log $(@D)/eco.log flow/lib/eco.tcl > /dev/null || (grep -E 'ERROR|FLW' $(@D)/eco.log; exit 1)

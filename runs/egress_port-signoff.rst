@@ -130,3 +130,46 @@ and record because the run wrote runs/signoff.csv, whose row is committed. equiv
 synthesized one with ``scan_en`` at 0. The rtl check now compares the registers and finds 3,139 of 11,548 next
 states different from the RTL (``tx_tdata`` first), which has not been analysed. IR drop is 0.224% on VDD and 0.219%
 on VSS against 2%, static, fed over the 48 pin shapes of each rail on M6. The rest is as in the first run.
+
+Third whole run, from a clean checkout
+--------------------------------------
+
+``make signoff`` on a clean checkout of commit 568a883 (six threads), brought to 31b94d9 before its finish stage,
+so that the partition's layout is that of 31b94d9. It rebuilt the partition from synthesis to GDS and ran the
+whole configuration in 1,520 s, with the pending list of that commit.
+
+.. code-block:: text
+
+   PASS  size  structure  placement  crossings  equiv  grid  bench  coverage  parasitics  corners  macros  power
+         ir  exceptions  constrained  sdc  gatesim  drc  mutants  (and lock, design)
+   OPEN  lvs  electrical  slack  routing  rtl
+   FAIL  clocks (a pending row with nothing under it)  record (setup slack +3.3 ps against the recorded -25 ps)
+   SIGNOFF FAIL egress_port (not signed off): 21 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack
+     - Setup passes at every corner and mode, +3.3 ps at SS (the transmit FIFO's write address into its storage).
+       Hold misses by 11 ps at SS on 2 of 22,956 endpoints, ``scan_in[3]`` into a scan input.
+   * - clocks
+     - Passes but for the stale pending row: the divider's clock buffer brought the clock slew at its registers
+       under 60 ps.
+   * - mutants
+     - 28 of 30 (93.3%) and 17 of 20 control mutants (85%). Survivors 17 and 19 as in runs/mutant-survivors.rst;
+       control survivors 101, 108 and 109 not analysed.
+   * - electrical
+     - Slew over 0.32 ns on 22 pins at SS and 63 at FF, the worst 0.333 ns (0.362 ns at FF). ``rst_n`` and
+       ``scan_in[1]`` to ``scan_in[3]`` meet their flops with no buffer, as they did at placement.
+   * - routing, lvs
+     - 38 violations at the banks' pin edges (27 M4 shorts with the bank outline, 6 M5 and 1 M6 net shorts, 3
+       spacing, 1 end-of-line); lvs traces 7 of them. The banks stand at y 164.010 um, off the 48 nm M4 grid, so
+       their pins lie off the tracks (DRT-0419 on 278 pins), which the top's memories showed too.
+   * - rtl
+     - Unchanged: 3,073 transmit FIFO storage bits unmatched, 53 GHASH accumulator bits undecided, 66 registers
+       that read or merge with them. All 110 outputs are proved equal to the RTL.
+
+Figures: 74,316 cells synthesized, 11,125 um\ :sup:`2` of cells, 436,107 um of wire, 24.97 mW in the workload window
+(6.58 mW of it clock), IR drop 0.216% on VDD and 0.238% on VSS. drc ran the kit's deck on 47 of 231 windows.

@@ -27,4 +27,8 @@ view.set_config("grid-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 480, 960)
+
+# the picture takes the die's aspect, 960 pixels on its longer side
+box = view.cellview(0).layout().top_cell().dbbox()
+scale = 960.0 / max(box.width(), box.height())
+view.save_image(png_file, round(box.width() * scale), round(box.height() * scale))
