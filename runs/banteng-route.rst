@@ -34,3 +34,15 @@ Two earlier attempts at this commit's predecessors did not route. With the packe
 band, its pins had no access point (DRT-0073). Upright but with the stack's top at 189.27 um, none of the memories'
 pins lay on an M4 track (DRT-0419 on every one of them) and the router stopped with DRT-0255 on a packet-number
 write-data net and a lookup clock leaf.
+
+Port buffers and the routed ECO
+-------------------------------
+
+``buffer_ports`` on every port (376 inputs and 372 outputs, BUFx4, commit b8741ff) raised global-route demand from
+556,270 to 717,227 and left 1,051 overflow on M2 and M4, so the floorplan went back to the routed state above
+(commit 46de99e). The 23 ports that the sign-off run finds meeting logic or a partition pin directly stay open.
+
+The ECO stage (``make eco-banteng``) was tried on the routed top above. The flow's own extraction found 317 hold
+endpoints at SS and repair inserted 10 buffers; after legalisation 1,799 nets were to be routed again, the
+incremental global route could not restore the guides of nets whose pins had moved (GRT-0304) and ended congested,
+and detailed routing crashed at 30% with 339,151 violations. No result of it is used.

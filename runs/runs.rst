@@ -202,3 +202,47 @@ Runs
      - 37 route violations; deck clean on 47 windows
      - 11,130
      - egress_port-signoff.rst, signoff.csv
+   * - second pass to GDS (divider clock buffer, repair at global route)
+     - 568a883
+     - egress_port
+     - GDS
+     - +71.7 (clk_1g, extracted)
+     - 0
+     - -66 (flow's extraction)
+     - 0
+     - 38 (route)
+     - 12,605 (cells), die 21,069
+     - egress_port-route.rst
+   * - whole sign-off run, clean checkout (make signoff)
+     - 31b94d9
+     - egress_port
+     - sign-off
+     - +3.3 (setup, SS)
+     - 0
+     - -11.0
+     - 0
+     - 38 route violations; deck clean on 47 windows
+     - 11,125
+     - egress_port-signoff.rst
+   * - balanced tree, 56 um column, routed
+     - 1380854
+     - banteng
+     - GDS
+     - +137.5 (clk_1g, extracted)
+     - 0
+     - -72 (flow's extraction)
+     - 0
+     - 0 (route)
+     - 5,509 own cells and memories; die 117,287
+     - banteng-cts.rst, banteng-route.rst
+   * - port buffers on every port
+     - b8741ff
+     - banteng
+     - global route
+     - 
+     - 
+     - 
+     - 1,051 (M2, M4)
+     - not run
+     - 
+     - banteng-route.rst

@@ -1,0 +1,49 @@
+banteng sign-off
+================
+
+First whole run
+---------------
+
+``signoff run signoff/banteng.toml`` on the routed top of commit 1380854 (runs/banteng-route.rst), with the
+partition's layout of its second pass, in both modes at SS, TT and FF, four jobs. It took 3,445 s, most of it in
+drc (245 windows) and mutants. The configuration and pending list were those of commit 1380854, whose top rows
+still described a top that stopped after its clock tree, so 16 checks show as failed on pending rows with nothing
+under them. Their own items all passed.
+
+.. code-block:: text
+
+   PASS  design  bench  constrained  exceptions  sdc  coverage  mutants  goals  (and lock)
+   passed but for a stale pending row: gatesim  size  equiv  rtl  placement  macros  grid  routing  antenna
+         power  ir  drc  lvs  corners  parasitics  clocks
+   OPEN  structure  crossings  slack  electrical  levels  record
+   SIGNOFF FAIL banteng (not signed off)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack
+     - Setup passes in both modes at every corner, +6.7 ps at SS. Hold misses after routing: -16.5 ps at SS (13
+       endpoints), -24.2 ps at TT (37) and -26.5 ps at FF (232) in functional mode, the worst from partition
+       outputs into top registers (``u_port3/cfg_rdata[0]``); in shift mode -37.5 ps at SS to -38.6 ps at FF on 14
+       to 240 endpoints at the inputs of the register bridge's synchronizers, and output hold on up to 74 transmit
+       outputs by at most 17 ps.
+   * - electrical
+     - Slew over 0.32 ns on 41 pins at SS, the worst 0.426 ns. 23 ports meet logic or a partition pin with no
+       buffer (``reg_req``, ``reg_rst_n``, ``scan_en``, ``scan_in[0]`` and more).
+   * - structure
+     - ``reg_addr[1:0]`` unread; the interface ignores them, and the configuration now says so.
+   * - crossings
+     - 92 crossings unlisted: the register bridge's handshake, its held request and answer, the raw core reset into
+       the partitions and a scan output. The configuration now lists them.
+   * - levels
+     - No run of the partition's own has judged this partition GDS.
+   * - record
+     - runs/signoff.csv has no banteng row.
+   * - mutants, goals
+     - 28 of 30 (93.3%) and 18 of 20 control mutants; 12.8 Gb/s, stamp 16 cycles with no spread.
+
+Figures: 15,436 cells synthesized, 3,300 um\ :sup:`2` of standard cells placed at the top (22,843 cells with the
+repair, tree and hold buffers), die 117,285 um\ :sup:`2`, core 115,722 um\ :sup:`2`, 321,825 um of wire, 22.5 mW in
+the workload window at TT (17.0 mW of it in macros, as their views and the configuration give it; the partitions' own power is in their runs), IR drop 0.350% on VDD and 0.378% on VSS against 1%.
