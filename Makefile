@@ -52,7 +52,7 @@ lint:
 clean:
 	rm -rf $(BUILD_ROOT)/bench $(BUILD_ROOT)/model_check
 
-# continuous integration: function checks, the partition through global placement, constraints at both levels
+# continuous integration: function checks with coverage, the partition through global placement, constraints at both levels
 CI_OUT := $(BUILD_ROOT)/ci
 
 ci:
@@ -60,8 +60,8 @@ ci:
 
 ci-function:
 	mkdir -p $(CI_OUT)
-	signoff run signoff/egress_port.toml --only lock,design,bench -j 2 --out $(CI_OUT)/egress_port-function
-	signoff run signoff/banteng.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/banteng-function
+	signoff run signoff/egress_port.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/egress_port-function
+	signoff run signoff/banteng.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/banteng-function
 
 ci-flow: place-egress_port
 	$(MAKE) check-floorplan-egress_port
