@@ -77,7 +77,9 @@ foreach inst $macros {
     if {[$inst getOrient] ne $expected} {
       miss "$name is [$inst getOrient], its pins must face inwards ($expected)"
     }
-    if {[$box yMax] != [$core yMax] || ($west ? [$box xMin] != [$core xMin] : [$box xMax] != [$core xMax])} {
+    # the banks stand on the 48 nm M4 grid, up to one track below the core's top
+    set gap [expr {[$core yMax] - [$box yMax]}]
+    if {$gap < 0 || $gap >= 48 || ($west ? [$box xMin] != [$core xMin] : [$box xMax] != [$core xMax])} {
       miss "$name is not flush with the core's northern corner"
     }
   }

@@ -49,10 +49,16 @@ set core [$block getCoreArea]
 set bank_top [expr {[$core yMax] / 1000.0}]
 set bank_width [expr {[[$west_bank getMaster] getWidth] / 1000.0}]
 set bank_height [expr {[[$west_bank getMaster] getHeight] / 1000.0}]
+
+# The banks' pins are 24 nm M4 squares, 60 nm above a multiple of 48 nm from the macro's origin, so the origin
+# goes down onto the 48 nm grid to put every pin on an M4 track. Flush with the core's top, the pins lay off the
+# tracks and the router shorted neighbouring pins' nets.
+set track_pitch 0.048
+set bank_y [expr {floor(($bank_top - $bank_height) / $track_pitch + 1e-6) * $track_pitch}]
 place_macro -macro_name [$west_bank getName] -orientation MY -exact \
-  -location [list [expr {[$core xMin] / 1000.0}] [expr {$bank_top - $bank_height}]]
+  -location [list [expr {[$core xMin] / 1000.0}] $bank_y]
 place_macro -macro_name [$east_bank getName] -orientation R0 -exact \
-  -location [list [expr {[$core xMax] / 1000.0 - $bank_width}] [expr {$bank_top - $bank_height}]]
+  -location [list [expr {[$core xMax] / 1000.0 - $bank_width}] $bank_y]
 check_macros
 
 # transmit pins south, all others north
