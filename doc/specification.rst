@@ -561,8 +561,9 @@ the east-west buses to the partitions. The register and scan pins are on the wes
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
 
-Inside a partition data flows from north to south. The two banks sit in the two northern corners, flush with the core
-edges, pins facing inwards (west bank mirrored). The ingress and bank logic lie between and below them, the cipher and
+Inside a partition data flows from north to south. The two banks sit in the two northern corners, flush with the core's
+side edges and within 48 nm of its top, pins facing inwards (west bank mirrored). Every memory's origin, at both
+levels, lies on the 48 nm grid of the M4 tracks, so that its pins do too. The ingress and bank logic lie between and below them, the cipher and
 GHASH in the middle, and the transmit FIFO and output registers along the south edge beside the transmit pins. Pins are
 placed on M4 and M5, the transmit pins on the south edge and all others on the north edge. Each macro has a 2 um halo.
 

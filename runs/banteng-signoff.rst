@@ -47,3 +47,21 @@ under them. Their own items all passed.
 Figures: 15,436 cells synthesized, 3,300 um\ :sup:`2` of standard cells placed at the top (22,843 cells with the
 repair, tree and hold buffers), die 117,285 um\ :sup:`2`, core 115,722 um\ :sup:`2`, 321,825 um of wire, 22.5 mW in
 the workload window at TT (17.0 mW of it in macros, as their views and the configuration give it; the partitions' own power is in their runs), IR drop 0.350% on VDD and 0.378% on VSS against 1%.
+
+Second whole run, from a clean checkout
+---------------------------------------
+
+The top of ``make signoff`` on the clean checkout (runs/egress_port-signoff.rst), fast-forwarded to 46de99e
+before the top's floorplan. Its netlist is identical to the first run's, and its configuration lists the bridge's
+crossings and the ignored address bits. The run took 3,446 s, with four jobs.
+
+.. code-block:: text
+
+   PASS  size  placement  structure  crossings  grid  equiv  routing  bench  parasitics  corners  coverage  power
+         macros  constrained  clocks  exceptions  sdc  gatesim  lvs  ir  rtl  mutants  drc  goals  (and lock, design)
+   OPEN  electrical  slack  levels  record
+   SIGNOFF OPEN banteng (not signed off): 26 passed
+
+What stays open is as in the first run: hold after routing (13, 37 and 232 endpoints at SS, TT and FF in
+functional mode, 14 to 240 in shift mode, output hold on 65 and 74 transmit outputs in shift mode at TT and FF),
+slew on 41 pins and 23 ports without a buffer, the partition's own run (FAIL), and no recorded row.

@@ -108,3 +108,24 @@ and global route repairs on its own parasitics.
    * - Fill and stream-out
      - clk_1g +71.7 ps, clk_250 +175 ps, clk_500 +277 ps on the kit's extraction rules; the flow's own hold
        figure -66 ps; no slew, capacitance or fanout violator; 12,605 um2 of cells, 62%
+
+Third pass: banks on the M4 grid
+--------------------------------
+
+The router's warnings showed that none of the banks' pins lay on an M4 track (DRT-0419 on 278 pins): the banks
+stood flush with the core's top at y 164.010 um, and their pins sit 60 nm above a multiple of 48 nm from the
+origin. From commit 2e673b6 the origins go down onto the grid, to 163.968 um. A scratch run from synthesis on six
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result at SS
+   * - Global route
+     - clk_1g +8.0 ps, clk_250 +12.9 ps, hold +16.4 ps after its repair
+   * - Detailed route
+     - no violation, 1,817 s, no DRT-0419
+   * - Fill and stream-out
+     - clk_1g +64.7 ps, clk_250 +170 ps, clk_500 +288 ps on the kit's extraction rules; the flow's own hold
+       figure -59 ps; no slew, capacitance or fanout violator; 12,627 um2 of instances, 62%
