@@ -65,3 +65,36 @@ crossings and the ignored address bits. The run took 3,446 s, with four jobs.
 What stays open is as in the first run: hold after routing (13, 37 and 232 endpoints at SS, TT and FF in
 functional mode, 14 to 240 in shift mode, output hold on 65 and 74 transmit outputs in shift mode at TT and FF),
 slew on 41 pins and 23 ports without a buffer, the partition's own run (FAIL), and no recorded row.
+
+Own checks and reports on the final netlists
+--------------------------------------------
+
+The same ``make signoff`` ran the project's own checks on both levels' final netlists and the sign-off runs'
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan-shift
+     - PASS: 8 of 8 partition chains and 4 of 4 top chains shift
+   * - four-state
+     - PASS: 7 partition and 21 top control outputs known from 40 to 50 edges after reset release
+   * - flat-timing
+     - FAIL. func SS: -51.2 ps on 2 endpoints, port 3's last scan register to ``scan_out[31]`` at the west edge.
+       func FF: hold -24.7 ps on 290 clk_1g endpoints and up to -9.5 ps in the divided domains, 471 in all. shift
+       SS: setup -177 ps on 310 endpoints, ``scan_en`` through the partitions' enable trees. shift FF: 272 endpoints.
+   * - clock-skew
+     - FAIL. At SS the top's clk_1g registers see 537 to 608 ps (600 allowed), the partitions' 500 to 558 ps,
+       107.9 ps across levels (100 allowed); the divided clocks reach their registers at 704 to 802 ps (700
+       allowed) and crossings between them and clk_1g show 227 to 282 ps (80 allowed). At FF: 82.6 ps across
+       levels, crossings up to 142.5 ps.
+   * - utilization
+     - FAIL: banteng 17.0% against 52%, egress_port 61.4% routed against 58% within 3 points; SLVT 3.5% and
+       5.3%, within 32%
+   * - idle-power-ratio
+     - PASS: 8.2%, 11.9 mW idle over 144.8 mW in the workload at TT, standard cells of both levels
+   * - ir-sum
+     - The step failed: ``signoff`` now gives the check's figures as records, and the script read only numbers.
+       Fixed, and repeated on the same reports: 0.378% + 0.238% = 0.616%, PASS against 3%.

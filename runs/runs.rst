@@ -246,3 +246,25 @@ Runs
      - not run
      - 
      - banteng-route.rst
+   * - whole sign-off run, clean checkout (make signoff)
+     - 46de99e
+     - banteng
+     - sign-off
+     - +6.7 (setup, SS)
+     - 0
+     - -16.5 (SS), -26.5 (FF), -38.6 (shift)
+     - 0
+     - route clean; deck clean
+     - 3,300 (standard cells), die 117,285
+     - banteng-signoff.rst
+   * - third pass, banks on the M4 grid (scratch)
+     - 2e673b6
+     - egress_port
+     - GDS
+     - +64.7 (clk_1g, extracted)
+     - 0
+     - -59 (flow's extraction)
+     - 0
+     - 0 (route)
+     - 12,627 (instances), die 21,069
+     - egress_port-route.rst

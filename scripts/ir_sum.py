@@ -13,6 +13,9 @@ def worst_drop(path):
     if check is None or "ir" in report.get("not_run", []):
         raise ValueError(f"{name}: the ir check was not run ({path})")
     drop = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    # the check's own figures come as a record with the value in it
+    if isinstance(drop, dict):
+        drop = drop.get("value")
     if not isinstance(drop, (int, float)):
         raise ValueError(f"{name}: no ir_drop_pct in {path} (ir check {check.get('status')})")
     nets = [item["text"] for item in check.get("items", []) if item.get("name", "").startswith("drop/")]

@@ -33,17 +33,24 @@ Figures from the run named in the last column; runs/ holds the records.
 | Partition utilization | 58% | 58.3% placed, 62% routed (12,605 um2 of cells in a 20,406 um2 core) | runs/egress_port-route.rst, 568a883 |
 | Partition setup, routed and extracted | 0 ps at every corner | +3.3 ps at SS, met at TT and FF in both modes | runs/egress_port-signoff.rst, 31b94d9 |
 | Partition hold, routed and extracted | 0 ps | -11 ps at SS on 2 of 22,956 endpoints (scan_in[3] into a scan input) | runs/egress_port-signoff.rst, 31b94d9 |
-| Partition detailed route | clean | 38 violations at the banks' pin edges, whose pins lie off the M4 tracks | runs/egress_port-signoff.rst, 31b94d9 |
+| Partition detailed route | clean | no violation with the banks on the M4 grid (38 at their pin edges before) | runs/egress_port-route.rst, 2e673b6 |
 | Partition IR drop (static) | at most 2% | 0.216% on VDD, 0.238% on VSS | runs/egress_port-signoff.rst, 31b94d9 |
 | Partition power in the workload window | | 24.97 mW, 6.58 mW of it clock | runs/egress_port-signoff.rst, 31b94d9 |
-| Partition whole sign-off run | SIGNOFF PASS | FAIL, 21 checks pass; open: rtl, routing, lvs, slack, electrical; failed: clocks (stale pending row), record | runs/egress_port-signoff.rst, 31b94d9 |
+| Partition whole sign-off run | SIGNOFF PASS | FAIL, 21 checks pass; open: rtl, routing, lvs, slack, electrical; failed: clocks (stale pending row), record | runs/egress_port-signoff.rst, 31b94d9 (clean checkout) |
+| Top whole sign-off run | SIGNOFF PASS | OPEN, 26 checks pass; open: slack (hold after routing), electrical, levels, record | runs/banteng-signoff.rst, 46de99e (clean checkout) |
+| Top setup and hold, routed and extracted | 0 ps | setup +6.7 ps at SS; hold -16.5 ps at SS, -26.5 ps at FF (232 endpoints), -38.6 ps in shift mode | runs/banteng-signoff.rst, 46de99e |
+| Top IR drop (static) | at most 1% | 0.350% on VDD, 0.378% on VSS | runs/banteng-signoff.rst, 46de99e |
+| Sum of both levels' IR drop | at most 3% | 0.616% | ir-sum, clean checkout reports |
+| Flat timing across the hierarchy | 0 ps in both modes at SS and FF | fails: func SS -51.2 ps (2 endpoints, a scan output), func FF hold -24.7 ps (471), shift SS -177 ps (310, scan_en), shift FF (272) | flat-timing, clean checkout at 46de99e |
 | Top utilization and aspect ratio | 52%, 2:1 | 15.1% placed, 17.5% routed, 2.00 (52% needs a core narrower than the partitions) | floorplan check, runs/banteng-route.rst, 1380854 |
 | Top clock tree across levels | 100 ps | every clk_1g branch's latest leaf net within 12 ps of the partitions' register mean at SS | runs/banteng-cts.rst, 1380854 |
 | Top global route overflow (DR-11 band) | none | none; +24.2 ps setup, -22.2 ps hold at SS | runs/banteng-route.rst, 1380854 |
 | Top detailed route | clean | no violation, 498 s | runs/banteng-route.rst, 1380854 |
-| Skew between clk_1g and a divided clock at crossings | at most 80 ps | about 110 ps (clk_500) and 270 ps (clk_250) before the divider's clock buffer; the flat figure is in runs/banteng-signoff.rst | runs/egress_port-route.rst, a1f58c1 |
-| SLVT share of cells | at most 32% | see runs/banteng-signoff.rst | utilization report |
-| Idle over full-load standard-cell power | at most 15% | see runs/banteng-signoff.rst | idle-power-ratio |
+| clk_1g insertion, and skew across levels | 600 ps, 100 ps | 607.8 ps and 107.9 ps at SS, 379.6 ps and 82.6 ps at FF (flat) | clock-skew, clean checkout at 46de99e |
+| Skew between clk_1g and a divided clock at crossings | at most 80 ps | 227 to 282 ps at SS, from 142 ps at FF (flat) | clock-skew, clean checkout at 46de99e |
+| SLVT share of cells | at most 32% | 5.3% partition, 3.5% top (routed) | utilization, clean checkout at 46de99e |
+| Idle over full-load standard-cell power | at most 15% | 8.2% (11.9 over 144.8 mW at TT, both levels' final netlists) | idle-power-ratio, clean checkout at 46de99e |
+| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains; 7 and 21 control outputs known, on both levels' final netlists | scan-shift, four-state, clean checkout at 46de99e |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. Both settings are far above the planned
 27,000 cells. The largest parts are the AES core with twenty table S-boxes built for depth (about 14,000 cells), the
@@ -52,18 +59,24 @@ frame slots (1,917 flops).
 
 ## Status
 
+- `make signoff` ran on a clean checkout in 229 minutes on six threads. It was cloned at 568a883 and fast-forwarded
+  to 31b94d9 before the partition's finish stage and to 46de99e before the top's floorplan, so that every stage ran
+  once, from an empty build, on the flow it has at 46de99e. It rebuilt both levels from synthesis to GDS, ran the
+  `signoff` command on each, then the project's own checks and reports; it ends with an error because sign-off
+  fails. The IR sum step failed on the command's figure format, and was fixed and repeated on the same reports.
 - Function: the testbench passes all eleven runs on the RTL. The stamp latency is 16 cycles in every run and the
-  workload reaches 12.8 Gb/s with the AES cores never idle. `sync` ends with a phase at the largest time step, which
-  catches a mutant of the stamp unit.
-- Partition: `make signoff` on a clean checkout rebuilt it from synthesis to GDS and ran the whole configuration
-  (runs/egress_port-signoff.rst). 21 checks pass, clocks, equiv, structure and mutants among them, and setup is met
-  at every corner. Open: hold by 11 ps on two scan inputs, slew 4% over the limit on 22 pins, four ports without a
-  buffer, and 38 route violations with 7 lvs shorts at the banks' pin edges. The banks stand off the 48 nm M4 grid,
-  so their pins lie off the tracks; the fix is in the floorplan and needs a new pass. rtl leaves 3,139 registers
-  unmatched or undecided, all in or behind the transmit FIFO and the GHASH accumulator, with every output proved.
-- Top: the clock tree stage balances each clk_1g branch to the partitions' register latency and pads early subtrees
-  (flow/banteng/cts_balance.tcl). The memory column is 56 um wide and its macros stand on the M4 grid. The top routes
-  with no violation. Its whole sign-off run is in runs/banteng-signoff.rst.
+  workload reaches 12.8 Gb/s. Mutants pass at both levels, 28 of 30 each.
+- Partition: the clean-checkout run passes 21 checks and leaves open hold by 11 ps on two scan inputs, slew 4% over
+  on 22 pins, four ports without a buffer, 38 route violations with 7 lvs shorts at the banks' pin edges, and rtl
+  matching of the FIFO storage and GHASH accumulator (runs/egress_port-signoff.rst). The banks' pins lay off the M4
+  tracks. With the banks on the grid (2e673b6) a scratch run routes with no violation, lvs and routing pass, and
+  slew passes; setup misses by 1.7 ps on one endpoint and hold by up to 6.1 ps on one scan input.
+- Top: its tree is balanced to the partitions' register latency (flow/banteng/cts_balance.tcl), its memory column is
+  56 um wide and its macros stand on the M4 grid. It routes with no violation, and its whole run passes 26 checks,
+  setup, clocks, lvs, drc, ir and rtl among them. Open: hold after routing (232 endpoints at FF), slew on 41 pins,
+  23 ports without a buffer, the partition's own verdict and the record (runs/banteng-signoff.rst).
+- Own checks on the final netlists: scan shift, four-state, idle power (8.2%) and the IR sum (0.616%) pass. Flat
+  timing, clock skew and utilization fail, with the figures in the table above.
 - Not working: the ECO stage on a routed database (`make eco-LEVEL`) crashes in its detailed route
   (runs/banteng-route.rst), so hold misses after routing stay. Buffering every top port overflowed global route.
 - Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
@@ -72,7 +85,7 @@ frame slots (1,917 flops).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (24 minutes on a clean checkout at 4b51d12): lock, design and bench on both levels, mutants on the top, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
+| `make ci` | The test command (25 minutes on a clean checkout at 17d3400): lock, design, bench and coverage on both levels, mutants on the top, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
 | `make bench` | Builds the top-level testbench with Verilator and runs its eleven cases |
 | `make model-check` | Checks the reference model against the published test vectors |
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
