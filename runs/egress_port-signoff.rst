@@ -173,3 +173,22 @@ whole configuration in 1,520 s, with the pending list of that commit.
 
 Figures: 74,316 cells synthesized, 11,125 um\ :sup:`2` of cells, 436,107 um of wire, 24.97 mW in the workload window
 (6.58 mW of it clock), IR drop 0.216% on VDD and 0.238% on VSS. drc ran the kit's deck on 47 of 231 windows.
+
+Fourth whole run, banks on the M4 grid
+--------------------------------------
+
+The scratch partition of commit 2e673b6 (runs/egress_port-route.rst), run whole on a checkout of that commit with
+the pending list of its time, in 1,641 s with four jobs.
+
+.. code-block:: text
+
+   PASS  size  structure  equiv  placement  grid  crossings  macros  parasitics  corners  bench  coverage  power
+         exceptions  constrained  clocks  sdc  gatesim  ir  drc  mutants  (and lock, design)
+   passed but for a stale pending row: lvs  routing
+   OPEN  electrical  slack  rtl  record
+   SIGNOFF FAIL egress_port (not signed off): 22 passed
+
+Routing and lvs now pass. Slew passes. What stays open: setup -1.7 ps at SS on one endpoint (the transmit FIFO's
+read address into ``tx_tdata[16]``), hold -1.6 ps at SS, -1.1 ps at TT and -6.1 ps at FF on one scan input each,
+``rst_n`` and ``scan_in[2]`` without a buffer, rtl as before, and the record. With the pending list of commit
+8b1c8d2 the same findings give SIGNOFF OPEN.

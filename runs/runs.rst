@@ -268,3 +268,14 @@ Runs
      - 0 (route)
      - 12,627 (instances), die 21,069
      - egress_port-route.rst
+   * - whole sign-off run, banks on the M4 grid
+     - 2e673b6
+     - egress_port
+     - sign-off
+     - -1.7 (setup, SS)
+     - -1.7
+     - -6.1 (FF)
+     - 0
+     - route clean; deck clean on 47 windows
+     - 12,627 (instances)
+     - egress_port-signoff.rst

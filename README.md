@@ -75,6 +75,8 @@ frame slots (1,917 flops).
   56 um wide and its macros stand on the M4 grid. It routes with no violation, and its whole run passes 26 checks,
   setup, clocks, lvs, drc, ir and rtl among them. Open: hold after routing (232 endpoints at FF), slew on 41 pins,
   23 ports without a buffer, the partition's own verdict and the record (runs/banteng-signoff.rst).
+- Hand-off: `make handoff` after that run wrote both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+  both modes' SDC in 4.4 minutes.
 - Own checks on the final netlists: scan shift, four-state, idle power (8.2%) and the IR sum (0.616%) pass. Flat
   timing, clock skew and utilization fail, with the figures in the table above.
 - Not working: the ECO stage on a routed database (`make eco-LEVEL`) crashes in its detailed route
@@ -91,7 +93,7 @@ frame slots (1,917 flops).
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `droute-LEVEL`, `final-LEVEL` | Flow stages of `egress_port` or `banteng`, each saving a database under build/LEVEL; the top's stages after placement take the finished partition's views with `PARTITION_SOURCE=final` |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the project's own checks: scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode of both levels under build/handoff |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode of both levels under build/handoff; the partition's Liberty is the view the top was built and signed off with (4.4 minutes after the clean-checkout `make signoff`) |
 | `make scan-shift-LEVEL`, `four-state-LEVEL`, `flat-timing`, `clock-skew`, `utilization`, `idle-power-ratio`, `ir-sum` | The project's own checks one by one; each has a `-fails` target that must reject a planted bad input |
 | `make check-floorplan-egress_port` | Holds the placed partition to the floorplan and scan targets |
 | `make picture-egress_port`, `picture-final-LEVEL` | Renders doc/images/egress_port_placed.png, or the finished level's layout to doc/images/LEVEL_final.png |
