@@ -28,7 +28,8 @@ commit b8741ff are not in it.
    * - Fill and stream-out
      - clk_1g +137.5 ps, clk_reg +876 ps, transmit clocks +1,890 ps or more at SS on the kit's extraction rules;
        the flow's own hold figure -72 ps on clk_1g; 89,785 um2 of instances with the four partitions, of which the
-       top's own cells and memories take 5,509 um2, 17.5% of the core outside the partitions
+       top's own cells and memories take 5,509 um2 by the flow's count (the utilization report counts 3,300 um2 of
+       cells and 2,047 um2 of memories, 17.0% of the core outside the partitions)
 
 Two earlier attempts at this commit's predecessors did not route. With the packet-number memory turned to face the
 band, its pins had no access point (DRT-0073). Upright but with the stack's top at 189.27 um, none of the memories'

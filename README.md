@@ -37,12 +37,13 @@ Figures from the run named in the last column; runs/ holds the records.
 | Partition IR drop (static) | at most 2% | 0.216% on VDD, 0.238% on VSS | runs/egress_port-signoff.rst, 31b94d9 |
 | Partition power in the workload window | | 24.97 mW, 6.58 mW of it clock | runs/egress_port-signoff.rst, 31b94d9 |
 | Partition whole sign-off run | SIGNOFF PASS | FAIL, 21 checks pass; open: rtl, routing, lvs, slack, electrical; failed: clocks (stale pending row), record | runs/egress_port-signoff.rst, 31b94d9 (clean checkout) |
+| Partition whole sign-off run, banks on the M4 grid | SIGNOFF PASS | FAIL on two stale pending rows, 22 checks pass; routing, lvs and slew pass; open: rtl, slack (-1.7 ps setup, -6.1 ps hold, one endpoint each), electrical (2 ports), record | runs/egress_port-signoff.rst, 2e673b6 (scratch build) |
 | Top whole sign-off run | SIGNOFF PASS | OPEN, 26 checks pass; open: slack (hold after routing), electrical, levels, record | runs/banteng-signoff.rst, 46de99e (clean checkout) |
 | Top setup and hold, routed and extracted | 0 ps | setup +6.7 ps at SS; hold -16.5 ps at SS, -26.5 ps at FF (232 endpoints), -38.6 ps in shift mode | runs/banteng-signoff.rst, 46de99e |
 | Top IR drop (static) | at most 1% | 0.350% on VDD, 0.378% on VSS | runs/banteng-signoff.rst, 46de99e |
 | Sum of both levels' IR drop | at most 3% | 0.616% | ir-sum, clean checkout reports |
 | Flat timing across the hierarchy | 0 ps in both modes at SS and FF | fails: func SS -51.2 ps (2 endpoints, a scan output), func FF hold -24.7 ps (471), shift SS -177 ps (310, scan_en), shift FF (272) | flat-timing, clean checkout at 46de99e |
-| Top utilization and aspect ratio | 52%, 2:1 | 15.1% placed, 17.5% routed, 2.00 (52% needs a core narrower than the partitions) | floorplan check, runs/banteng-route.rst, 1380854 |
+| Top utilization and aspect ratio | 52%, 2:1 | 15.1% placed, 17.0% routed, 2.00 (52% needs a core narrower than the partitions) | floorplan check, 1380854; utilization, clean checkout at 46de99e |
 | Top clock tree across levels | 100 ps | every clk_1g branch's latest leaf net within 12 ps of the partitions' register mean at SS | runs/banteng-cts.rst, 1380854 |
 | Top global route overflow (DR-11 band) | none | none; +24.2 ps setup, -22.2 ps hold at SS | runs/banteng-route.rst, 1380854 |
 | Top detailed route | clean | no violation, 498 s | runs/banteng-route.rst, 1380854 |
@@ -79,6 +80,8 @@ frame slots (1,917 flops).
   both modes' SDC in 4.4 minutes.
 - Own checks on the final netlists: scan shift, four-state, idle power (8.2%) and the IR sum (0.616%) pass. Flat
   timing, clock skew and utilization fail, with the figures in the table above.
+- Antenna repair is not part of the flow: the kit has no antenna rules, and sign-off reports the antenna check as
+  not applicable at both levels.
 - Not working: the ECO stage on a routed database (`make eco-LEVEL`) crashes in its detailed route
   (runs/banteng-route.rst), so hold misses after routing stay. Buffering every top port overflowed global route.
 - Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
@@ -92,7 +95,7 @@ frame slots (1,917 flops).
 | `make model-check` | Checks the reference model against the published test vectors |
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `droute-LEVEL`, `final-LEVEL` | Flow stages of `egress_port` or `banteng`, each saving a database under build/LEVEL; the top's stages after placement take the finished partition's views with `PARTITION_SOURCE=final` |
-| `make signoff` | Both levels to GDS, `signoff run` on each, then the project's own checks: scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum |
+| `make signoff` | Both levels to GDS, `signoff run` on each, then the project's own checks: scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum (229 minutes on six threads from a clean checkout) |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode of both levels under build/handoff; the partition's Liberty is the view the top was built and signed off with (4.4 minutes after the clean-checkout `make signoff`) |
 | `make scan-shift-LEVEL`, `four-state-LEVEL`, `flat-timing`, `clock-skew`, `utilization`, `idle-power-ratio`, `ir-sum` | The project's own checks one by one; each has a `-fails` target that must reject a planted bad input |
 | `make check-floorplan-egress_port` | Holds the placed partition to the floorplan and scan targets |
