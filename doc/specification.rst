@@ -38,11 +38,14 @@ Levels
    * - Port partition, hardened
      - ``egress_port``
      - ``u_port0`` to ``u_port3``
-     - 27,000 each
+     - 74,000 each (27,000 before synthesis)
      - 2 x fakeram_256x64
 
-The partition is hardened once and placed four times. The cell limit of each level in its sign-off configuration is
-twice the planned count. Both levels are signed off in two modes, ``func`` and ``shift``, at the kit's SS, TT and FF
+The partition's planned size is corrected to the 74,000 cells of its first synthesis at ``GHASH_DIGIT`` 32. The first
+plan of 27,000 cells was an estimate from 7,000 flops and 20,000 other cells. The AES round with twenty S-boxes, the
+128 x 32 GHASH multiplier and the transmit FIFO that holds the start rule's lead make up most of the difference
+(Sizes, below). The cell limit of each level in its sign-off configuration stays at twice the first plan, and the
+size check allows 1.5 times that. Both levels are signed off in two modes, ``func`` and ``shift``, at the kit's SS, TT and FF
 corners. Timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
 
 Clocks

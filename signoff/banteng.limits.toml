@@ -92,3 +92,8 @@ max = 16
 figure = "stamp_cycles_spread"
 value = "bench_max_stamp_cycles - bench_min_stamp_cycles"
 max = 0
+
+# outline at the top's 52% utilization and 2:1, around four partition footprints
+[[goal]]
+figure = "die_area_um2"
+max = 95000

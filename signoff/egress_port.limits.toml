@@ -46,3 +46,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at the partition's 58% utilization, from the first synthesis of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 21300
