@@ -44,10 +44,11 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 700 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# scan ports carry no functional data, so they get nearly the whole core period
-set_input_delay {*}$core_outside -max 100 [get_ports scan_in[*]]
+# Scan ports carry no functional data. The top takes 400 ps of the core period to carry a chain between a
+# partition and the west edge, which is 400 um from port 3.
+set_input_delay {*}$core_outside -max 400 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max 100 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
 # transmit port, against the forwarded clock at its pin

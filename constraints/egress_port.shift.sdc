@@ -32,6 +32,11 @@ set_input_delay {*}$scan_outside -min 0 $scan_inputs
 set_output_delay {*}$scan_outside -max 4500 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
+# The scan enable and the chains cross the top from the west edge, and the top keeps 600 ps of the
+# tester's 4.5 ns for that.
+set_input_delay {*}$scan_outside -max 5100 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$scan_outside -max 5100 [get_ports scan_out[*]]
+
 # raw core reset: asserted at any time, released through the reset synchronizer
 set_max_delay 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

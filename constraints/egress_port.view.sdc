@@ -31,9 +31,9 @@ set_output_delay {*}$core_outside -max 700 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # scan ports
-set_input_delay {*}$core_outside -max 100 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -max 400 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max 100 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
 # transmit port and its forwarded clock

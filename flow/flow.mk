@@ -81,7 +81,7 @@ check-floorplan-fails: $(BUILD_ROOT)/egress_port/placed.odb
 	grep MISS $(BUILD_ROOT)/cases/check_misplaced.log
 
 # clock tree, then repair one corner a session: the slow corner's setup and hold, the fast corner's hold in both
-# modes, the slow corner's hold in shift mode (scan inputs into scan flops, timed in no functional session),
+# modes, the slow corner's setup and hold in shift mode (the scan enable and scan inputs, timed in no functional session),
 # and the slow corner once more
 cts-%: $(BUILD_ROOT)/%/cts.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/cts_tree.odb $(BUILD_ROOT)/%/cts.odb
@@ -98,7 +98,7 @@ $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts_tree.odb constraints/%.func.sdc con
 	$(call repair_step,$*,cts_tree,repair_slow,func,SS,design setup hold)
 	$(call repair_step,$*,repair_slow,repair_fast,func,FF,hold)
 	$(call repair_step,$*,repair_fast,repair_shift,shift,FF,hold)
-	$(call repair_step,$*,repair_shift,repair_shift_slow,shift,SS,hold)
+	$(call repair_step,$*,repair_shift,repair_shift_slow,shift,SS,setup hold)
 	$(call repair_step,$*,repair_shift_slow,cts,func,SS,setup hold)
 
 # global and detailed routing, fill and stream-out

@@ -169,9 +169,8 @@ proc balance_branches {clock_name partition_pins internal} {
 # The tree builder's leaf nets can lie 200 ps apart within one branch, where repair_clock_nets buffered
 # the long wires of some subtrees and not others. Each subtree whose latest sink is early by more than half
 # a buffer gets a chain of clock buffers at its input, as high in the tree as it can go. Subtrees above a
-# clock gate or a partition's clock pin are left alone; those follow their own balancing. clk_1g is padded
-# up to the partitions' mean, and clk_reg, which meets clk_1g only through synchronizers, up to its own
-# latest subtree.
+# clock gate or a partition's clock pin are left alone; those follow their own balancing. Both clocks are
+# padded up to the partitions' mean.
 proc balance_pad {clock_name target buffer_master buffer_delay} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -227,10 +226,6 @@ proc balance_pad {clock_name target buffer_master buffer_delay} {
     }
   }
 
-  # a clock of its own is padded up to its latest subtree
-  if {$target eq "latest"} {
-    set target [lindex [lsort -real -decreasing [dict values $latest]] 0]
-  }
   set inserted 0
   set queue {}
   foreach root $roots {
@@ -279,5 +274,8 @@ lassign [balance_branches clk_1g $partition_clock_pins $internal_latency] target
 utl::info FLW 75 "$taken delay buffers taken out of the clk_1g tree"
 set padded [balance_pad clk_1g $target [[ord::get_db] findMaster $clock_buffer] 24.5]
 utl::info FLW 78 "$padded clock buffers put ahead of early clk_1g subtrees"
-set padded [balance_pad clk_reg latest [[ord::get_db] findMaster $clock_buffer] 24.5]
+
+# In shift mode one tester clock drives clk_1g and clk_reg, and the register bridge's crossings are timed
+# between them. clk_reg is padded up to clk_1g's target, so that the tree meets their hold and buffers don't.
+set padded [balance_pad clk_reg $target [[ord::get_db] findMaster $clock_buffer] 24.5]
 utl::info FLW 78 "$padded clock buffers put ahead of early clk_reg subtrees"

@@ -18,66 +18,37 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set clock_buffer BUFx12_ASAP7_75t_L
+if {[file exists $::env(FLOW_DIR)/$level/cts_prepare.tcl]} {
+  source $::env(FLOW_DIR)/$level/cts_prepare.tcl
+}
+
 set start [clock seconds]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
-# a level's own trunk balancing, where it has one
-if {[file exists $::env(FLOW_DIR)/$level/cts_balance.tcl]} {
-  source $::env(FLOW_DIR)/$level/cts_balance.tcl
-}
-
-# The divider's clock registers and the clock muxes' test inputs take the clock from one buffer on the root,
-# ahead of the tree, so that the divided clocks reach their registers about when clk_1g reaches its own, in
-# both modes. The tree builder balances them as ordinary leaves otherwise, and the divided trees then run
-# 250 ps late. The buffer gives the four pins a sharp edge of their own (on the root net itself they saw
-# 85 ps of slew) and makes them leaves of a built tree.
+# The divider's clock registers and the clock muxes' test inputs take the clock from the clk_1g pin's own
+# net, ahead of the tree, so that the divided clocks start as early as they can. The tree builder balances
+# them as ordinary leaves otherwise, and the divided trees then run 250 ps late.
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk_1g] getNet]
-set divider_pins {}
 foreach inst [$block getInsts] {
   if {[string match *u_divider.clock_count* [$inst getName]]} {
-    lappend divider_pins [$inst findITerm CLK]
+    set pin [$inst findITerm CLK]
   } elseif {[string match *u_divider.u_mux_*.u_mux [$inst getName]]} {
-    lappend divider_pins [$inst findITerm B1]
+    set pin [$inst findITerm B1]
+  } else {
+    continue
   }
-}
-if {[llength $divider_pins] > 0} {
-  set x 0
-  set y 0
-  foreach pin $divider_pins {
-    set location [[$pin getInst] getLocation]
-    incr x [lindex $location 0]
-    incr y [lindex $location 1]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_divider]
-  $buffer setLocation [expr {$x / [llength $divider_pins]}] [expr {$y / [llength $divider_pins]}]
-  $buffer setPlacementStatus PLACED
-  set divider_net [odb::dbNet_create $block clknet_divider]
-  $divider_net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $divider_net
-  foreach pin $divider_pins {
-    $pin disconnect
-    $pin connect $divider_net
-    utl::info FLW 63 "[[$pin getInst] getName] takes the clock from the root through clkbuf_divider"
-  }
+  $pin disconnect
+  $pin connect $root_net
+  utl::info FLW 63 "[$inst getName] takes the clock from the clk_1g pin"
 }
 
-# Each divided clock leaves its register through an INVx1 into the clock mux, and the 250 MHz mux also drives
-# the forwarded tx_clk port. Their edges were 220 to 270 ps slow, and the divided trees ran 300 ps behind
-# clk_1g's. The inverters are enlarged, and the port gets a clock buffer of its own.
-set inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+# the 250 MHz clock mux also drives the forwarded tx_clk port, which gets a clock buffer of its own
 foreach mux [$block getInsts] {
   if {![string match *u_divider.u_mux_*.u_mux [$mux getName]]} {
     continue
-  }
-  foreach iterm [[[$mux findITerm A1] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] swapMaster $inverter
-      utl::info FLW 64 "[[$iterm getInst] getName] ahead of [$mux getName] is now [$inverter getName]"
-    }
   }
   set clock_net [[$mux findITerm Y] getNet]
   foreach port [$clock_net getBTerms] {
@@ -93,6 +64,12 @@ foreach mux [$block getInsts] {
     utl::info FLW 65 "[$port getName] is driven by [$buffer getName]"
   }
 }
+
+# a level's own trunk balancing, where it has one
+if {[file exists $::env(FLOW_DIR)/$level/cts_balance.tcl]} {
+  source $::env(FLOW_DIR)/$level/cts_balance.tcl
+}
+
 detailed_placement
 check_placement
 utl::info FLW 60 "clock tree took [expr {[clock seconds] - $start}] s"

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/ports.tcl
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
@@ -20,6 +21,7 @@ set_dont_use $dont_use_cells
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 global_route -start_incremental
+buffer_bare_inputs BUFx4_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_incremental_congestion.rpt
 check_placement

@@ -1,0 +1,36 @@
+# An input port that switches meets a buffer before any logic, register or partition pin. Repair gives most
+# inputs one of their own, and this puts one on each of the rest, beside its pin. Clock ports keep the tree's
+# root buffer, and test_mode, held in both modes, never switches. The new buffers are kept from later repair,
+# which would otherwise take them out again.
+proc buffer_bare_inputs {buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set inserted 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] eq "test_mode"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+
+    set name [string map {[ _ ] ""} [$port getName]]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    utl::info FLW 130 "[$port getName] gets a buffer at its pin"
+    incr inserted
+  }
+  global_connect
+  utl::info FLW 131 "$inserted input ports buffered"
+  return $inserted
+}
