@@ -580,7 +580,11 @@ cells. The partition core is (other cells + 0.36 x flops + 2 x 702.2) / 0.58 um\
 
 The first estimate of 7,000 flops and 20,000 other cells gave about 10,600 um\ :sup:`2` a partition and a
 320 x 160 um die. The first synthesis of the full design is far larger: 74,051 cells with 11,385 flops in a partition,
-which gives a core of 99.36 x 204.39 um at 58% and a footprint of 101.52 x 206.55 um with its margins.
+which gives a core of 99.36 x 204.39 um at 58% and a footprint of 101.52 x 206.55 um with its margins. Synthesis now
+keeps every register of the RTL as a flop of its own name (no state machine recoding, no register folded into a
+memory's read port, no register merged or removed for its value before the first load), so that the netlist can be
+proved against the RTL register by register. That gives 74,510 cells with 11,541 flops, a core of 99.792 x 205.2 um
+and a footprint of 101.952 x 207.36 um (21,141 um\ :sup:`2`).
 
 The top's core is then set by the row of partitions, not by its utilization target.
 

@@ -23,12 +23,36 @@ if {[info exists ::env(GHASH_DIGIT)] && $::env(GHASH_DIGIT) ne ""} {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 
+# The synth script step by step, with don't-care optimizations off. A register without reset starts at any
+# value, so one that only loads a constant, or loads what another loads, stays a flop of its own. State machines
+# keep their encoding and read registers stay out of the memories, so every flop remains a register of the RTL.
 hierarchy -check -top $level
-synth -top $level -flatten -run :check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
 
-# flop names follow their registers for equivalence
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+
+# each flop takes the name of its register bit, and its output wire the cell type as a suffix
 splitnets
-yosys rename -wire {t:$_*DFF*}
+yosys rename -wire -move-to-cell {t:$_*DFF*}
 
 set dont_use_args {}
 foreach pattern $dont_use_cells {
