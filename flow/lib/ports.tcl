@@ -12,7 +12,7 @@ proc buffer_bare_inputs {buffer_name} {
       continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       continue
     }
 
@@ -21,12 +21,12 @@ proc buffer_bare_inputs {buffer_name} {
     set buffer [odb::dbInst_create $block $master port_buffer_$name]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     set port_net [odb::dbNet_create $block port_net_$name]
     $port disconnect
     $port connect $port_net
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
     utl::info FLW 130 "[$port getName] gets a buffer at its pin"
     incr inserted
   }
