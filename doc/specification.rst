@@ -633,7 +633,7 @@ Clock tree
    * - Target
      - Budget
    * - ``clk_1g`` insertion, port to any register
-     - 600 ps, of which the top trunk to the partition pins at most 250 ps and the partition at most 350 ps
+     - 600 ps, of which the top trunk to the partition pins at most 170 ps and the partition at most 430 ps
    * - Divided-clock insertion through gate and divider
      - 700 ps, of which the partition at most 450 ps
    * - Skew per domain in a partition
@@ -645,7 +645,12 @@ Clock tree
 
 The insertion targets match the fabric's own tree. A divided clock passes the divider register and its mux before its
 tree, so its tree is balanced against ``clk_1g`` at the crossing registers, where the one-period crossings need the
-80 ps. A gate enable register on an ordinary leaf leaves about 590 ps at SS for its wire to the root gate, which sees
+80 ps. In a partition the divider's two clock registers, their inverters and the two clock muxes
+stand in SLVT cells beside the ``clk_1g`` pin and take the clock from the pin's own net, ahead of the tree. The
+``clk_1g`` tree is fed through a chain of clock buffers that puts its registers at the mean of the ``clk_500``
+registers, and each mux's test input has a chain for the divider's delay, so the divided trees keep their place in
+shift mode. The divided trees set the partition's latency, about 430 ps at SS for every clock, so the 600 ps of
+``clk_1g`` are split as 430 ps in the partition and 170 ps for the top trunk. A gate enable register on an ordinary leaf leaves about 590 ps at SS for its wire to the root gate, which sees
 the clock ahead of the tree.
 
 Power
