@@ -117,3 +117,16 @@ proc report_clock_slack {report} {
   close $file
   puts [exec cat $report]
 }
+
+# Case analysis holds the test ports, and repair leaves a held net alone, while the slew and capacitance limits
+# hold on it all the same: test_mode's own pin read 0.416 ns at the top. Repair runs with the hold lifted.
+proc repair_design_unheld {mode args} {
+  set held [dict get {func {test_mode 0 scan_en 0} shift {test_mode 1}} $mode]
+  foreach {port value} $held {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+}

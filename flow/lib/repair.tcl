@@ -23,7 +23,7 @@ foreach step $::env(STEPS) {
     design {
       # routing adds load that placement's estimate misses: the routed partition broke the 320 ps slew limit
       # by up to 4% on 14 pins
-      repair_design -slew_margin 10 -cap_margin 10
+      repair_design_unheld $mode -slew_margin 10 -cap_margin 10
     }
     setup { repair_timing -setup -setup_margin 20 -repair_tns 100 }
     hold { repair_timing -hold -hold_margin 10 -allow_setup_violations }
