@@ -8,7 +8,7 @@ BUILD_ROOT ?= build
 RTL := $(sort $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 BENCH := tb/msec_reference_pkg.sv tb/banteng_tb.sv
-BENCH_RUNS := workload mixed sync registers pn_exhaust idle resets short oversize mac_line fabric_reset
+BENCH_RUNS := workload mixed sync registers pn_exhaust idle resets short oversize mac_line fabric_reset bridge_resets
 
 VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 

@@ -80,11 +80,12 @@
       "+test=registers",
       "+test=pn_exhaust",
       "+test=idle",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=short",
       "+test=oversize",
       "+test=mac_line",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=bridge_resets +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/specification.rst",

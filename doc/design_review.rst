@@ -43,7 +43,11 @@ Serious findings
      - Bridge model (``make model``) with a reset of either side in every state. ``resets``: ``reg_rst_n`` pulsed at its
        minimum length in each ``clk_reg`` cycle of an enable transfer under traffic, then key and packet-number writes to
        that association in the first cycle after reset, expecting ``reg_err`` exactly when the association reads
-       enabled.
+       enabled. ``bridge_resets``: either reset in each cycle of a key write, a ``PN_LO`` read and an ``ASSOC_CTRL``
+       write. It fails on the current RTL. An ``ASSOC_CTRL`` write whose request meets a minimum core reset in the third
+       or fourth ``clk_reg`` cycle after it was raised reaches the core after the core's own reset has ended. The write
+       takes effect and is answered with ``reg_err``, although *Banteng-MSEC interface* allows a refused request to
+       take effect only before the reset.
    * - DR-05
      - ``tx_tready`` held low for one cycle at the start of a queued Sync slid the frame by four cycles after the
        sample, giving a 20-cycle latency.
@@ -64,8 +68,12 @@ Serious findings
    * - DR-08
      - Gate enables that power up at 0 kept their registers unclocked through a synchronous reset.
      - Every root clock gate is held open while its domain is in reset.
-     - ``resets``: reset from a random start state, ``tx_tvalid`` low in reset and no frame afterwards. The same check
-       on the gate-level netlist from random starts is not run yet.
+     - ``resets``: reset from a random start state, ``tx_tvalid`` low in reset and no frame afterwards. The gate-level
+       reset benches (``make four-state-banteng``, ``make four-state-egress_port``) start the synthesized netlists with
+       the divider at a random phase and every root gate closed until its enable is known, and check ``tx_tvalid``
+       low from edge 15 after each minimum reset and no frame afterwards. They pass, and fail on a netlist in which
+       no transmit gate opens during a reset (the gate enables and the parser's busy flag cleared in reset). They have
+       not been run on the final netlists yet.
    * - DR-09
      - The latency was counted inside the partition, one ``tx_clk`` cycle and two time-bus registers short.
      - The latency is defined at the ports, and the capture is placed 14 cycles before the MAC takes the beat.
@@ -139,7 +147,11 @@ Second reading
      - Two plain registers follow each reset synchronizer, and every synchronous reset is taken from the second, so
        assertion also reaches the logic only at a clock edge. The minimum reset length includes them.
      - By construction in the ``reset_sync`` wrapper. ``resets`` asserts each reset in each ``clk_reg`` cycle of an
-       enable transfer. Resets in each cycle of a key write are not run yet.
+       enable transfer. ``bridge_resets`` lets ``reg_rst_n`` fall 20 ps before each ``clk_reg`` edge of a key write
+       to a disabled association while another association carries frames, and asserts the core reset in each
+       ``clk_1g`` cycle of a key write. The word must be written exactly when ``reg_ack`` rose without ``reg_err``, and
+       frames check the keys of both associations. These cases pass. A zero-delay simulation cannot show the glitch
+       itself.
    * - R2-2
      - A 1,554-byte frame is sent gapless at 16 Gb/s to a MAC with a 10 Gb/s line, which then holds about 580 bytes.
      - The MAC is specified with a store of at least 600 bytes and fixed latency from first beat to line. It keeps
@@ -149,7 +161,10 @@ Second reading
      - The engine may start a frame on a ``tx_tready`` registered high at the edge that took the last ``tx_tlast``,
        after which the MAC lowered it.
      - After ``tx_tlast`` the engine starts only on ``tx_tready`` registered high at a later edge.
-     - ``mac_line`` and ``sync``.
+     - ``mac_line`` and ``sync``. ``mac_line`` holds ``tx_tready`` low for one cycle after each ``tx_tlast`` while the
+       next frame is ready, and every run checks the rule at the MAC. The scheduler's settle count already holds a
+       start until the second pre-edge after the last beat, so with the ``tready_fresh`` term removed from ``launch``
+       every run gives the same port outputs, and no run can catch that change.
    * - R2-4
      - After a core reset in mid-frame, the rest of the frame would be taken as a new frame, and a frame cut on the
        transmit side has no ``tx_tlast``.

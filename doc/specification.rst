@@ -711,22 +711,52 @@ RTL's author. It is self-checking against the reference model and has the follow
      - Core reset in mid-frame and on a held first beat, beats without the first-beat flag after a reset, a frame
        closed by a new first beat
    * - ``resets``
-     - Each reset alone and both together at minimum length, from a random state, in mid-traffic, in each cycle of a
-       bridge transfer and at each divider phase, with an access in the first cycle after each reset
+     - Both resets together at minimum length from a random start, each alone in mid-traffic with an access in the
+       first ``clk_reg`` cycle after it, the register reset, the core reset and both in each ``clk_reg`` cycle of an
+       enable transfer, and the core reset at each divider phase
+   * - ``bridge_resets``
+     - Each reset alone at minimum length from a random start. A key write to a disabled association, a ``PN_LO``
+       read and an ``ASSOC_CTRL`` write, each meeting a reset: ``reg_rst_n`` falling 20 ps before each ``clk_reg``
+       edge of the transfer while another association carries frames, once with a host that holds its request and
+       once with a host that is reset with the register domain, and the core reset alone and with the register
+       reset in each ``clk_1g`` cycle of the key write and once in each ``clk_reg`` cycle of the other two. Requests
+       raised one to seven ``clk_reg`` edges after each reset pin rises, and a frame held on the fabric through the
+       core reset. Frames on the written association check its keys after every twelve key writes.
    * - ``registers``
      - Every register's reset value and access, unmapped addresses, per-port pages, and enable, disable, key and
        packet-number requests against lookups of the same association, refused where the association is enabled
    * - ``pn_exhaust``
      - Associations at the last packet number of each cipher suite, drops, counters and interrupt
    * - ``mac_line``
-     - A MAC model with a 10 Gb/s line and a 600-byte store
+     - A MAC model with a 10 Gb/s line and a 600-byte store, then one that holds ``tx_tready`` low for one cycle
+       after every ``tx_tlast`` while the next frame is ready
    * - ``workload``
      - Nine 1,522-byte frames back to back on every port, ``block_gbps`` as defined in section "Throughput and the
        start rule" and failing below its goal, activity for power
    * - ``idle``
      - No frames with time running, activity for idle power
 
+Every run checks the transmit rules at the MAC: a first beat only after ``tx_tready`` was registered high while no
+beat was offered, and at least two idle ``tx_clk`` cycles after a ``tx_tlast`` beat. A request that meets a reset is
+expected to take effect exactly when ``reg_ack`` rises without ``reg_err``. A host reset with the register domain
+drops ``reg_req`` when ``reg_rst_n`` falls, and a write refused because of a core reset must leave the register at its
+reset value. The sign-off configuration starts ``resets`` and ``bridge_resets`` from random register values
+(``+verilator+rand+reset+2`` with a fixed seed). ``make bench`` passes no such option, so there both start from zeros.
+
 Each run with one-step Syncs prints ``FIGURE stamp_cycles`` measured at the ports and fails if it differs between
 frames or across resets. The workload prints ``FIGURE block_gbps`` to three decimals. The sign-off goals are a
 ``block_gbps`` of at least 12.8 at that precision, a ``stamp_cycles`` of at most 16 and a spread of 0 across runs. The idle ratio is computed by the project's power
 script from the ``idle`` and ``workload`` activity on the final netlist.
+
+The gate-level reset benches (``tb/gate``, ``make four-state-banteng`` and ``make four-state-egress_port``) run a
+level's netlist in Icarus. Every flop starts unknown, which stands for every random start, except that an unknown
+gate enable would still let its registers be clocked and an unknown divider would stop the divided clocks. The
+benches therefore hold every root clock gate closed until its enable is known, as a gate enable that powered up at 0
+would be, and make the divider's two clock registers follow a counter of random phase until the first reset has
+reached them. Random fabric or ingress words and ``tx_tready`` are driven until the first reset. Both resets are then
+pulsed at minimum length, followed by the core reset at each divider phase and, at the top, the register reset alone
+and both again. The benches check that ``fab_tready``, ``fab_port_ready``, ``ing_ready``, ``ing_space`` and
+``reg_ack`` are low while their domain is in reset, that ``tx_tvalid`` is low from edge 15 after each core reset
+falls and stays low, because no frame is sent, and that every control output is known from the settle edge after the
+first release on. They find the gates and the divider's registers by their instance names, so a netlist that renames
+them fails to compile.

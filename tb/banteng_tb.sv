@@ -59,6 +59,14 @@ module banteng_tb;
   localparam int MAC_ALWAYS_READY = 0;
   localparam int MAC_HOLD_AFTER_LAST = 1;
   localparam int MAC_LINE_10G = 2;
+  localparam int MAC_LOW_AFTER_LAST = 3;
+
+  localparam int TRANSFER_KEY = 0;
+  localparam int TRANSFER_READ = 1;
+  localparam int TRANSFER_WRITE = 2;
+  localparam int SWEEP_ASSOCIATION = 20;
+  localparam int TRAFFIC_ASSOCIATION = 21;
+  localparam int CONTROL_ASSOCIATION = 22;
 
   class frame_item;
     byte_queue_t data;
@@ -232,6 +240,14 @@ module banteng_tb;
   bit tod_known = 0;
   real last_request_time = 0.0;
   real last_ack_time = 0.0;
+
+  // register answers as the port shows them
+  int answer_count = 0;
+  bit answer_error = 0;
+  logic [31:0] answer_data = '0;
+  real answer_time = 0.0;
+  bit answer_ack_previous = 0;
+  bit host_withdraws = 0;
 
   // time of day
   logic tod_load_seen = 1'b0;
@@ -958,6 +974,9 @@ module banteng_tb;
           (mac_ready_edge[port] <= mac_last_edge[port] || mac_ready_edge[port] > mac_edge_index[port] - 2))
         fail($sformatf("port %0d offered a first beat without registering tx_tready high while idle two edges before",
                        port));
+      if (valid && !mac_open[port] && mac_last_edge[port] >= 0 && mac_edge_index[port] - mac_last_edge[port] < 3)
+        fail($sformatf("port %0d offered a first beat %0d tx_clk cycles after a tx_tlast beat", port,
+                       mac_edge_index[port] - mac_last_edge[port] - 1));
       if (mac_open[port] && !valid) begin
         if (!in_reset_cut_window())
           fail($sformatf("tx%0d_tvalid fell inside a frame after %0d beats", port, mac_times[port].size()));
@@ -999,7 +1018,7 @@ module banteng_tb;
             mac_delay[port] = (mac_delay[port] + 1) % 4;
             next_ready = mac_hold[port] == 0;
           end
-          MAC_LINE_10G:
+          MAC_LINE_10G, MAC_LOW_AFTER_LAST:
             next_ready = 1'b0;
           default:
             next_ready = 1'b1;
@@ -1033,11 +1052,15 @@ module banteng_tb;
       drive.core_rst_n = released;
     endfunction
 
+    // A host reset together with the register domain drops reg_req at once.
     static function void set_reg_reset(bit released);
-      if (released)
+      if (released) begin
         reg_reset_rise = $realtime;
-      else
+      end else begin
         reg_reset_fall = $realtime;
+        if (host_withdraws)
+          drive.reg_req = 1'b0;
+      end
       drive.reg_rst_n = released;
     endfunction
 
@@ -1758,6 +1781,305 @@ module banteng_tb;
       check_counters();
     endtask
 
+    // bridge transfers meeting resets
+    // A host that holds its request is answered in the end. One reset together with the register domain drops
+    // reg_req at the fall, and is answered only if reg_ack rose before it.
+    static task request_through_reset(bit write, logic [15:0] address, logic [31:0] data, output bit answered,
+                                      output bit error, output logic [31:0] read_data);
+      int first_answer = answer_count;
+      int waited = 0;
+      answered = 0;
+      error = 0;
+      read_data = '0;
+
+      @(posedge clk_reg);
+      last_request_time = $realtime;
+      drive.reg_req <= 1'b1;
+      drive.reg_we <= write;
+      drive.reg_addr <= address;
+      drive.reg_wdata <= data;
+
+      do begin
+        @(posedge clk_reg);
+        waited++;
+        if (host_withdraws && reg_reset_fall > last_request_time && reg_rst_n &&
+            edges_since(reg_reset_rise, REG_PERIOD) > 6)
+          break;
+      end while (answer_count == first_answer && waited < REGISTER_TIMEOUT);
+      if (answer_count == first_answer && waited >= REGISTER_TIMEOUT)
+        fail($sformatf("no reg_ack within %0d clk_reg cycles for a request to 0x%04x held through a reset",
+                       REGISTER_TIMEOUT, address));
+      if (answer_count != first_answer) begin
+        answered = 1;
+        error = answer_error;
+        read_data = answer_data;
+        last_ack_time = answer_time;
+      end
+
+      drive.reg_req <= 1'b0;
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited < REGISTER_TIMEOUT) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      if (answer_count > first_answer + 1)
+        fail($sformatf("one request to 0x%04x was answered %0d times", address, answer_count - first_answer));
+    endtask
+
+    static function logic [15:0] transfer_address(int kind, int word);
+      case (kind)
+        TRANSFER_KEY: return key_address(SWEEP_ASSOCIATION, word);
+        TRANSFER_READ: return pn_lo_address(SWEEP_ASSOCIATION);
+        default: return assoc_ctrl_address(CONTROL_ASSOCIATION);
+      endcase
+    endfunction
+
+    static task transfer_length(int kind, output int cycles);
+      logic [31:0] data = control_value(associations[CONTROL_ASSOCIATION], 1'b0);
+      bit answered;
+      bit error;
+      logic [31:0] value;
+      if (kind == TRANSFER_KEY)
+        data = key_word(associations[SWEEP_ASSOCIATION], 0);
+      request_through_reset(kind != TRANSFER_READ, transfer_address(kind, 0), data, answered, error, value);
+      // The bridge returns to idle about three cycles after the host sees reg_ack fall.
+      cycles = $rtoi(($realtime - last_request_time) / REG_PERIOD + 0.5) + 3;
+      if (!answered || error)
+        fail($sformatf("transfer %0d refused without a reset", kind));
+      repeat (8)
+        @(posedge clk_reg);
+    endtask
+
+    // The answer of a request that meets a reset, checked against the interface's rules, and the state it leaves.
+    static task check_transfer_outcome(int kind, int word, logic [31:0] data, bit core, bit register_domain,
+                                       bit answered, bit error, logic [31:0] read_data);
+      logic [31:0] value;
+      logic [31:0] old_control = control_value(associations[CONTROL_ASSOCIATION], 1'b0);
+      int ack_edge = edges_between(core_reset_fall, last_ack_time, REG_PERIOD) - 1;
+      bit in_flight = !answered || last_ack_time > core_reset_fall;
+      bit reserved = answered && register_domain && edges_between(reg_reset_fall, last_ack_time, REG_PERIOD) > 4;
+
+      if (!host_withdraws && !answered)
+        fail($sformatf("a held request to 0x%04x got no answer after a reset", transfer_address(kind, word)));
+      if (host_withdraws && answered && register_domain &&
+          edges_between(reg_reset_fall, last_ack_time, REG_PERIOD) > 1)
+        fail($sformatf("a request to 0x%04x withdrawn at the register reset was answered %0d edges later",
+                       transfer_address(kind, word), edges_between(reg_reset_fall, last_ack_time, REG_PERIOD) - 1));
+      if (!core && answered && error)
+        fail($sformatf("a request to 0x%04x was refused after a register reset alone",
+                       transfer_address(kind, word)));
+      if (core && !register_domain && in_flight && last_request_time < core_reset_fall) begin
+        if (ack_edge > 4)
+          fail($sformatf("a request in flight at a core reset was answered at clk_reg edge %0d after the fall",
+                         ack_edge));
+        else if (ack_edge == 4 && !error)
+          fail("a request answered at the fourth clk_reg edge after a core reset fell carries no reg_err");
+      end
+
+      if (core)
+        wait_core_accessible();
+
+      case (kind)
+        TRANSFER_KEY: begin
+          if (answered && !error)
+            associations[SWEEP_ASSOCIATION] = with_key_word(associations[SWEEP_ASSOCIATION], word, data);
+        end
+        TRANSFER_READ: begin
+          if (answered && !error && read_data !== next_pn[SWEEP_ASSOCIATION][31:0])
+            fail($sformatf("PN_LO read through a reset returned 0x%08x, expected 0x%08x", read_data,
+                           next_pn[SWEEP_ASSOCIATION][31:0]));
+        end
+        default: begin
+          read_register(assoc_ctrl_address(CONTROL_ASSOCIATION), value);
+          if (core && !reserved && value !== 32'h0)
+            fail($sformatf("ASSOC_CTRL reads 0x%08x after a core reset refused its write at clk_reg edge %0d", value,
+                           ack_edge));
+          else if ((!core || reserved) && answered && !error && value !== data)
+            fail($sformatf("ASSOC_CTRL write of 0x%08x answered without reg_err, reads 0x%08x", data, value));
+          else if (!core && !answered && value !== data && value !== old_control)
+            fail($sformatf("ASSOC_CTRL reads 0x%08x after a withdrawn write of 0x%08x", value, data));
+          write_register(assoc_ctrl_address(CONTROL_ASSOCIATION), old_control);
+        end
+      endcase
+    endtask
+
+    // One transfer meets one pulse that falls offset ns after the clk_reg edge that raises the request.
+    static task transfer_meets_reset(int kind, real offset, bit core, bit register_domain, int word);
+      logic [31:0] data = $urandom();
+      logic [31:0] read_data;
+      bit answered;
+      bit error;
+
+      if (kind == TRANSFER_WRITE) begin
+        association_t changed = associations[CONTROL_ASSOCIATION];
+        changed.an = changed.an + 2'd1;
+        data = control_value(changed, 1'b0);
+      end
+      fork
+        request_through_reset(kind != TRANSFER_READ, transfer_address(kind, word), data, answered, error, read_data);
+        begin
+          @(posedge clk_reg);
+          #(offset);
+          pulse_minimum(core, register_domain);
+        end
+      join
+      check_transfer_outcome(kind, word, data, core, register_domain, answered, error, read_data);
+
+      // the next transfer starts on an idle bridge
+      repeat (8)
+        @(posedge clk_reg);
+    endtask
+
+    // Keys cannot be read, so the sweep association carries frames after every twelve key writes.
+    static task verify_keys(int index);
+      set_enable(index, 1'b1);
+      for (int port = 0; port < PORTS; port++)
+        void'(queue_frame(port, index, 1, random_frame($urandom_range(200, 60)), 0));
+      wait_drained();
+      set_enable(index, 1'b0);
+    endtask
+
+    static task keep_traffic(int index);
+      if (fabric_queue.size() < 2)
+        for (int i = 0; i < 4; i++)
+          void'(queue_frame(i, index, 1, random_frame($urandom_range(400, 60)), 0));
+    endtask
+
+    // A request raised k clk_reg edges after a reset pin rises, the first after the reset has ended among them.
+    static task access_after_reset(int kind, int delay, bit core, bit register_domain, int word);
+      logic [31:0] data = $urandom();
+      logic [31:0] read_data;
+      bit answered;
+      bit error;
+      int ack_edge;
+      int raise_edge;
+      frame_item held;
+
+      wait_reset_point();
+      fork
+        pulse_minimum(core, register_domain);
+        if (core) begin
+          repeat (5)
+            @(posedge clk_1g);
+          held = queue_frame(word % PORTS, 0, 0, random_frame(64 + word), 0);
+        end
+      join
+      repeat (delay)
+        @(posedge clk_reg);
+      request_through_reset(kind != TRANSFER_READ, transfer_address(kind, word), data, answered, error, read_data);
+
+      raise_edge = edges_between(register_domain ? reg_reset_rise : core_reset_rise, last_request_time, REG_PERIOD);
+      ack_edge = edges_between(core_reset_rise, last_ack_time, REG_PERIOD) - 1;
+      if (!answered)
+        fail($sformatf("a request raised %0d clk_reg edges after a reset ended got no answer", raise_edge));
+      if (core && ack_edge <= 4 && !error)
+        fail($sformatf("a request answered at clk_reg edge %0d after a core reset was served", ack_edge));
+      if (!core && error)
+        fail($sformatf("a request raised %0d clk_reg edges after a register reset was refused", raise_edge));
+      if (core && edges_between(core_reset_rise, last_request_time, REG_PERIOD) >= 4 && error)
+        fail($sformatf("a request raised %0d clk_reg edges after a core reset was refused",
+                       edges_between(core_reset_rise, last_request_time, REG_PERIOD)));
+      if (kind == TRANSFER_KEY && answered && !error)
+        associations[SWEEP_ASSOCIATION] = with_key_word(associations[SWEEP_ASSOCIATION], word, data);
+      if (kind == TRANSFER_READ && answered && !error && read_data !== next_pn[SWEEP_ASSOCIATION][31:0])
+        fail($sformatf("PN_LO read after a reset returned 0x%08x, expected 0x%08x", read_data,
+                       next_pn[SWEEP_ASSOCIATION][31:0]));
+      if (core) begin
+        wait_core_accessible();
+        wait_drained();
+        if (held.first_take_time <= core_reset_rise)
+          fail("the frame held on the fabric through a core reset was not sent");
+      end
+    endtask
+
+    static task run_bridge_resets();
+      int cycles [3];
+      int count = 0;
+
+      // random start, each reset alone
+      set_core_reset(1'b1);
+      set_reg_reset(1'b1);
+      repeat (40)
+        @(posedge clk_1g);
+      wait_reset_point();
+      pulse_minimum(1'b0, 1'b1);
+      first_access_after_reg_reset();
+      check_register(SCRATCH_ADDRESS, 32'h0, "SCRATCH after a minimum register reset");
+      wait_reset_point();
+      pulse_minimum(1'b1, 1'b0);
+      // A frame cut from the random start may still be offered up to edge 15, so the port checks start after it.
+      fork
+        first_access_after_core_reset();
+        begin
+          repeat (16)
+            @(posedge clk_1g);
+          checks_on = 1;
+        end
+      join
+      wait_core_accessible();
+      check_register(assoc_ctrl_address(SWEEP_ASSOCIATION), 32'h0, "ASSOC_CTRL after a minimum core reset");
+      check_register(TOD_STEP_ADDRESS, STEP_RESET, "TOD_STEP after a minimum core reset");
+      check_register(port_address(3, DISCARDED_INDEX), 32'h0, "DISCARDED after a minimum core reset");
+      check_register(DROP_RUNT_ADDRESS, 32'h0, "DROP_RUNT after a minimum core reset");
+
+      configure_time(STEP_RESET, 64'h0000_B000_0000_0000);
+      standard_ports();
+      configure_association(SWEEP_ASSOCIATION, random_association(1, 1), 64'h0000_0000_FFFF_FFF0);
+      set_enable(SWEEP_ASSOCIATION, 1'b0);
+      configure_association(TRAFFIC_ASSOCIATION, random_association(0, 1), 64'h1);
+      associations[CONTROL_ASSOCIATION] = random_association(0, 0);
+      write_register(assoc_ctrl_address(CONTROL_ASSOCIATION), control_value(associations[CONTROL_ASSOCIATION], 1'b0));
+      for (int kind = 0; kind < 3; kind++) begin
+        transfer_length(kind, cycles[kind]);
+        $display("%s transfer: %0d clk_reg cycles with the return to idle", kind == TRANSFER_KEY ? "key write" :
+                 kind == TRANSFER_READ ? "PN_LO read" : "ASSOC_CTRL write", cycles[kind]);
+      end
+
+      // register reset in each clk_reg cycle, under traffic
+      // The reset falls just before a clk_reg edge while another association carries frames.
+      for (int kind = 0; kind < 3; kind++)
+        for (int cycle = 0; cycle <= cycles[kind]; cycle++)
+          for (int withdraw = 0; withdraw < 2; withdraw++) begin
+            keep_traffic(TRAFFIC_ASSOCIATION);
+            host_withdraws = withdraw[0];
+            transfer_meets_reset(kind, REG_PERIOD * (cycle + 1) - 0.02, 1'b0, 1'b1, count % 12);
+            host_withdraws = 0;
+            if (kind == TRANSFER_KEY && count % 12 == 11)
+              verify_keys(SWEEP_ASSOCIATION);
+            count += kind == TRANSFER_KEY;
+          end
+      wait_drained();
+      verify_keys(SWEEP_ASSOCIATION);
+      check_counters();
+
+      // core reset alone and with the register reset
+      // The key write meets the reset in each clk_1g cycle, the other transfers once in each clk_reg cycle.
+      count = 0;
+      for (int both = 0; both < 2; both++)
+        for (int kind = 0; kind < 3; kind++)
+          for (int position = 0; position <= 10 * cycles[kind]; position += kind == TRANSFER_KEY ? 1 : 11) begin
+            transfer_meets_reset(kind, position + 0.45, 1'b1, both[0], count % 12);
+            if (kind == TRANSFER_KEY && count % 12 == 11)
+              verify_keys(SWEEP_ASSOCIATION);
+            count += kind == TRANSFER_KEY;
+          end
+      verify_keys(SWEEP_ASSOCIATION);
+      check_pn_kept(SWEEP_ASSOCIATION);
+
+      // first requests after each reset
+      for (int domain = 1; domain < 4; domain++)
+        for (int delay = 0; delay < 7; delay++)
+          for (int kind = 0; kind < 2; kind++)
+            access_after_reset(kind, delay, domain[0], domain[1], (delay + kind) % 12);
+      verify_keys(SWEEP_ASSOCIATION);
+
+      restore_core(TRAFFIC_ASSOCIATION);
+      traffic_burst(TRAFFIC_ASSOCIATION, 8);
+      wait_drained();
+      verify_keys(SWEEP_ASSOCIATION);
+      check_counters();
+    endtask
+
     static task run_short();
       int lengths [8] = '{17, 33, 56, 58, 59, 14, 16, 31};
 
@@ -1820,6 +2142,14 @@ module banteng_tb;
           foreach (lengths[i])
             void'(queue_frame(port, (i + round) % 2, (i + port) % 3 != 2,
                               lengths[i] == 58 || i == 5 ? sync_frame(lengths[i]) : random_frame(lengths[i]), 0));
+      wait_drained();
+      check_counters();
+
+      // tx_tready low for one cycle after every tx_tlast while the next frame is ready to start
+      mac_mode = MAC_LOW_AFTER_LAST;
+      for (int i = 0; i < 8; i++)
+        for (int port = 0; port < PORTS; port++)
+          void'(queue_frame(port, i % 2, i % 3 == 0, i % 4 == 1 ? sync_frame(58) : random_frame(64 + 8 * i), 0));
       wait_drained();
       check_counters();
     endtask
@@ -1963,6 +2293,17 @@ module banteng_tb;
       procedures::fail("reg_ack is high while the register domain is in reset");
   end
 
+  // Each rise of reg_ack counts as one answer, seen at the clk_reg edge after it.
+  always @(posedge clk_reg) begin
+    if (reg_ack === 1'b1 && !answer_ack_previous) begin
+      answer_count++;
+      answer_error = reg_err;
+      answer_data = reg_rdata;
+      answer_time = $realtime;
+    end
+    answer_ack_previous = reg_ack === 1'b1;
+  end
+
   initial begin
     foreach (history_time[i]) begin
       history_time[i] = -1.0;
@@ -2064,7 +2405,7 @@ module banteng_tb;
       procedures::fabric_driver();
     join_none
 
-    if (test_name != "resets")
+    if (test_name != "resets" && test_name != "bridge_resets")
       procedures::power_on();
 
     case (test_name)
@@ -2079,6 +2420,7 @@ module banteng_tb;
       "oversize": procedures::run_oversize();
       "mac_line": procedures::run_mac_line();
       "fabric_reset": procedures::run_fabric_reset();
+      "bridge_resets": procedures::run_bridge_resets();
       default: procedures::fail($sformatf("unknown run %s", test_name));
     endcase
     procedures::finish_run();
