@@ -16,7 +16,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/signoff_reports.mk
 
-.PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top clean
+.PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top ci-formal clean
 
 all: bench
 
@@ -46,6 +46,28 @@ model-check:
 model:
 	$(MAKE) -C model
 
+# tready_fresh proof on the transmit scheduler and port, and the same proof with the settle count removed
+FORMAL := $(BUILD_ROOT)/formal
+SETTLE_CASE := $(FORMAL)/settle_removed
+
+.PHONY: formal-tready-fresh formal-tready-fresh-fails
+
+formal-tready-fresh:
+	mkdir -p $(FORMAL)
+	timeout 300 sby -j 2 -f --prefix $(FORMAL)/tready_fresh tests/formal/tready_fresh.sby
+	grep -q '^PASS' $(FORMAL)/tready_fresh_prove/status
+	grep -q '^PASS' $(FORMAL)/tready_fresh_cover/status
+
+formal-tready-fresh-fails:
+	rm -rf $(SETTLE_CASE)
+	mkdir -p $(SETTLE_CASE)/tests
+	cp -r rtl $(SETTLE_CASE)/rtl
+	cp -r tests/formal $(SETTLE_CASE)/tests/formal
+	patch -p1 -d $(SETTLE_CASE) < tests/cases/tready_settle_removed.patch
+	! (cd $(SETTLE_CASE) && timeout 300 sby -f -d proof tests/formal/tready_fresh.sby prove)
+	grep -q '^FAIL' $(SETTLE_CASE)/proof/status
+	grep 'Assert failed in tready_fresh_harness' $(SETTLE_CASE)/proof/logfile.txt
+
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module banteng $(MACRO_MODELS) $(RTL)
 
@@ -56,7 +78,9 @@ clean:
 CI_OUT := $(BUILD_ROOT)/ci
 
 ci:
-	$(MAKE) -j 3 ci-function ci-flow ci-top
+	$(MAKE) -j 4 ci-function ci-flow ci-top ci-formal
+
+ci-formal: formal-tready-fresh formal-tready-fresh-fails
 
 ci-function:
 	mkdir -p $(CI_OUT)

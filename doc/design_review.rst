@@ -165,6 +165,9 @@ Second reading
        next frame is ready, and every run checks the rule at the MAC. The scheduler's settle count already holds a
        start until the second pre-edge after the last beat, so with the ``tready_fresh`` term removed from ``launch``
        every run gives the same port outputs, and no run can catch that change.
+       ``make formal-tready-fresh`` proves this redundancy on the scheduler and transmit port for any inputs and start
+       state, with both transmit resets asserted for the first 12 ``clk_1g`` cycles and, once released, never again,
+       and does not cover a reset in mid-traffic.
    * - R2-4
      - After a core reset in mid-frame, the rest of the frame would be taken as a new frame, and a frame cut on the
        transmit side has no ``tx_tlast``.

@@ -743,6 +743,12 @@ drops ``reg_req`` when ``reg_rst_n`` falls, and a write refused because of a cor
 reset value. The sign-off configuration starts ``resets`` and ``bridge_resets`` from random register values
 (``+verilator+rand+reset+2`` with a fixed seed). ``make bench`` passes no such option, so there both start from zeros.
 
+No testbench run can catch the removal of the ``tready_fresh`` term from the transmit start condition, because the
+scheduler's settle count makes it redundant while the resets come only at the start, so ``make formal-tready-fresh``
+proves with SymbiYosys on ``transmit_scheduler`` and ``transmit_port`` that ``tready_fresh`` is high whenever the other
+start terms are, for any inputs and start state with both transmit resets asserted for the first 12 ``clk_1g`` cycles
+and, once released, never again, which leaves a reset in mid-traffic uncovered.
+
 Each run with one-step Syncs prints ``FIGURE stamp_cycles`` measured at the ports and fails if it differs between
 frames or across resets. The workload prints ``FIGURE block_gbps`` to three decimals. The sign-off goals are a
 ``block_gbps`` of at least 12.8 at that precision, a ``stamp_cycles`` of at most 16 and a spread of 0 across runs. The idle ratio is computed by the project's power
