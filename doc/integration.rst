@@ -68,6 +68,58 @@ Each port's MAC must meet these requirements:
 - It samples ``txN_tdata``, ``txN_tkeep``, ``txN_tvalid`` and ``txN_tlast`` on ``txN_clk`` and drives ``txN_tready``
   with 1.6 ns outside the block on each side, counted from ``txN_clk`` at the block's pin.
 
+One-step latency
+----------------
+
+The time of day T that enters a Sync message's correctionField is the value that the block's registers take at
+``clk_1g`` edge E. The MAC takes the beat holding the correctionField's last byte at the ``txN_clk`` rising edge that
+the divider launches from edge E + 16, and the correction counts that edge as exactly 16 ns after T. The 16 cycles are
+fixed by the logic. The testbench measures them on both levels' final netlists in every run that sends Sync frames,
+from random start states and after core resets at each divider phase, so that the start-up sequence leaves count 0
+and count 3 on every port (``make stamp-latency``).
+
+On the layout, the time-bus registers that take T and the ``txN_clk`` pin see edge E at different times. The MAC
+therefore takes the beat at
+
+   t = 16 x 1.0 ns + L\ :sub:`tx` - L\ :sub:`time`
+
+after T, where L\ :sub:`tx` is the delay from a ``clk_1g`` rise at its pin to the ``txN_clk`` rise at its pin, and
+L\ :sub:`time` is the mean ``clk_1g`` latency of the 64 time-bus registers. T stands for the clock edge at these
+registers, because the chip's time unit is balanced to the block's insertion delay. The figures below come from the
+routed layout with extracted parasitics, midway between early and late arrival (``make stamp-offset``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - L\ :sub:`time`
+     - t, port 0
+     - t, port 1
+     - t, port 2
+     - t, port 3
+   * - SS
+     - 0.579 ns
+     - 16.062 ns
+     - 16.039 ns
+     - 16.042 ns
+     - 16.046 ns
+   * - TT
+     - 0.431 ns
+     - 16.048 ns
+     - 16.016 ns
+     - 16.027 ns
+     - 16.037 ns
+   * - FF
+     - 0.349 ns
+     - 16.040 ns
+     - 16.004 ns
+     - 16.019 ns
+     - 16.032 ns
+
+The correction does not include the excess over 16 ns. It is added to the MAC's own latency in each port's
+``DEPART_OFFSET`` at its TT value (48 ps, or 3,152 in 2\ :sup:`-16` ns, for port 0), which leaves at most 22 ps
+between corners. Port 0 is the latest at every corner and port 1 the earliest.
+
 Software
 --------
 
@@ -109,6 +161,34 @@ After a core reset
 
 Every association is disabled, and its keys and next packet number are kept. Write ``ASSOC_CTRL[i]`` with bit 0 set to
 resume, and the packet numbers continue without reuse. ``TOD_STEP``, the port registers and the time must be set again.
+
+Idle power
+----------
+
+With no frames and the time of day running, the block's standard cells take 10.3% of their full-load power at SS,
+where leakage is largest, against a limit of 15%. Activity comes from the testbench's ``idle`` and ``workload`` runs on
+both levels' final netlists, and power from the routed layout with extracted parasitics (``make idle-power-ratio``).
+Memories are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Idle
+     - Full load
+     - Ratio
+   * - SS
+     - 12.1 mW
+     - 117.3 mW
+     - 10.3%
+   * - TT
+     - 11.9 mW
+     - 144.8 mW
+     - 8.2%
+   * - FF
+     - 15.6 mW
+     - 190.8 mW
+     - 8.2%
 
 Hand-off views
 --------------

@@ -23,11 +23,13 @@ judge_reports = status=0; for report in $(2); do \
 	done; exit $$status
 
 .PHONY: signoff-reports signoff-reports-fail flat-timing clock-skew utilization idle-power-ratio ir-sum \
-	flat-timing-fails clock-skew-fails utilization-fails idle-power-ratio-fails ir-sum-fails
+	flat-timing-fails clock-skew-fails utilization-fails idle-power-ratio-fails ir-sum-fails \
+	stamp-latency stamp-latency-fails stamp-offset
 
-signoff-reports: flat-timing clock-skew utilization idle-power-ratio ir-sum
+signoff-reports: flat-timing clock-skew utilization idle-power-ratio ir-sum stamp-latency stamp-offset
 
-signoff-reports-fail: flat-timing-fails clock-skew-fails utilization-fails idle-power-ratio-fails ir-sum-fails
+signoff-reports-fail: flat-timing-fails clock-skew-fails utilization-fails idle-power-ratio-fails ir-sum-fails \
+	stamp-latency-fails
 
 # flat timing, one session a mode and corner
 FLAT_SESSIONS := func.SS func.FF shift.SS shift.FF
@@ -94,7 +96,9 @@ POWER_BENCH := tb/msec_reference_pkg.sv tb/banteng_tb.sv
 POWER_LIBRARIES := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_*)
 POWER_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 POWER_RUN := timeout 900 $(POWER_DIR)/obj/Vbanteng_tb +period_ns=1
-power_env = $(call flat_env,TT) SDC=constraints/banteng.func.sdc
+POWER_CORNERS := SS TT FF
+POWER_REPORTS := $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power.$(corner).rpt)
+power_env = $(call flat_env,$(1)) CORNER=$(1) SDC=constraints/banteng.func.sdc
 
 # Cell instances and nets named by Yosys begin with an underscore, so they are traced on request.
 # Optimizing beyond -O1 made the compiler far slower on the netlist's long functions.
@@ -129,20 +133,76 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/obj/Vbanteng_tb
 	rm -f $@.raw
 	mv $@.part $@
 
-$(POWER_DIR)/power.log: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif scripts/idle_power.tcl scripts/flat_design.tcl
-	$(power_env) IDLE_SAIF=$(POWER_DIR)/idle.saif WORKLOAD_SAIF=$(POWER_DIR)/workload.saif REPORT=$(POWER_DIR)/power.rpt \
-		$(REPORT_STA) scripts/idle_power.tcl > $@.part 2>&1 || (tail -5 $@.part; exit 1)
+# one session a corner, each with the same two traces
+$(POWER_DIR)/power.%.log: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif scripts/idle_power.tcl scripts/flat_design.tcl
+	$(call power_env,$*) IDLE_SAIF=$(POWER_DIR)/idle.saif WORKLOAD_SAIF=$(POWER_DIR)/workload.saif \
+		REPORT=$(POWER_DIR)/power.$*.rpt $(REPORT_STA) scripts/idle_power.tcl > $@.part 2>&1 || (tail -5 $@.part; exit 1)
 	mv $@.part $@
 
-idle-power-ratio: $(POWER_DIR)/power.log
-	$(call judge_reports,IDLE POWER,$(POWER_DIR)/power.rpt)
+idle-power-ratio: $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power.$(corner).log)
+	grep -h '^idle over full load' $(POWER_REPORTS)
+	$(call judge_reports,IDLE POWER,$(POWER_REPORTS))
 
-# the workload's activity given as idle must fail the ratio
+# the workload's activity given as idle must fail the ratio at the judged corner
 idle-power-ratio-fails: $(POWER_DIR)/workload.saif
 	mkdir -p $(REPORTS)/cases
-	$(power_env) IDLE_SAIF=$< WORKLOAD_SAIF=$< REPORT=$(REPORTS)/cases/power_busy_idle.rpt \
+	$(call power_env,SS) IDLE_SAIF=$< WORKLOAD_SAIF=$< REPORT=$(REPORTS)/cases/power_busy_idle.rpt \
 		$(REPORT_STA) scripts/idle_power.tcl > $(REPORTS)/cases/power_busy_idle.log 2>&1
 	grep '^IDLE POWER FAIL: .*ratio 100.0%' $(REPORTS)/cases/power_busy_idle.rpt
+
+# Stamp latency from the top-level bench on both levels' final netlists, each run that sends Sync
+# frames from three random starts and from all ones. The monitor reports the divider count that the
+# start-up sequence found after every core reset, and the stamps measured until the next one.
+LATENCY_DIR := $(REPORTS)/latency
+LATENCY_RUNS := mixed sync registers pn_exhaust idle resets short oversize mac_line fabric_reset
+LATENCY_STARTS := seed1 seed2 seed3 ones
+LATENCY_LOGS := $(foreach run,$(LATENCY_RUNS),$(foreach start,$(LATENCY_STARTS),$(LATENCY_DIR)/$(run).$(start).log))
+LATENCY_BENCH := $(LATENCY_DIR)/obj/Vbanteng_tb
+
+$(LATENCY_BENCH): $(SIM_CELLS) $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(POWER_BENCH) scripts/stamp_reset_monitor.sv
+	mkdir -p $(LATENCY_DIR)
+	timeout 3600 $(SIM_VERILATOR) --x-initial unique --x-assign unique --top-module banteng_tb --Mdir $(@D) \
+		$(SIM_MODELS) $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(POWER_BENCH) scripts/stamp_reset_monitor.sv \
+		> $(LATENCY_DIR)/build.log 2>&1 || (grep -m5 '%Error' $(LATENCY_DIR)/build.log; exit 1)
+
+latency_start = $(if $(filter ones,$(1)),+verilator+rand+reset+1,+verilator+rand+reset+2 +verilator+seed+$(subst seed,,$(1)))
+
+# a failing run still gives its log, and the report judges it
+$(LATENCY_DIR)/%.log: $(LATENCY_BENCH)
+	timeout 900 $(LATENCY_BENCH) +test=$(basename $*) +period_ns=1 $(call latency_start,$(subst .,,$(suffix $*))) \
+		> $@.part 2>&1 || true
+	mv $@.part $@
+
+stamp-latency: $(LATENCY_LOGS)
+	timeout 60 python3 scripts/stamp_latency.py $(LATENCY_DIR)/latency.rpt $(LATENCY_LOGS) \
+		--netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_PARTITION_NETLIST)
+	$(call judge_reports,STAMP LATENCY,$(LATENCY_DIR)/latency.rpt)
+
+# a run whose stamps took 17 cycles, and no release at count 2, must fail the report
+stamp-latency-fails: $(LATENCY_DIR)/resets.seed1.log $(LATENCY_DIR)/sync.seed1.log
+	mkdir -p $(REPORTS)/cases/latency
+	sed 's/^FIGURE stamp_cycles 16$$/FIGURE stamp_cycles 17/; s/ 16 to 16 cycles$$/ 16 to 17 cycles/' \
+		$(LATENCY_DIR)/sync.seed1.log | grep -v 'divider found 2 left 3' > $(REPORTS)/cases/latency/sync.seed1.log
+	grep -v 'divider found 2 left 3' $(LATENCY_DIR)/resets.seed1.log > $(REPORTS)/cases/latency/resets.seed1.log
+	! timeout 60 python3 scripts/stamp_latency.py $(REPORTS)/cases/latency/latency.rpt \
+		$(REPORTS)/cases/latency/sync.seed1.log $(REPORTS)/cases/latency/resets.seed1.log
+	grep '^STAMP LATENCY FAIL: .*sync.seed1 .*17 cycles' $(REPORTS)/cases/latency/latency.rpt
+	grep '^STAMP LATENCY FAIL: .*port 0 never released at count 2' $(REPORTS)/cases/latency/latency.rpt
+
+# Offset from the time sample to the MAC taking the beat with the new correctionField, from the
+# flat layout at each corner
+OFFSET_DIR := $(REPORTS)/offset
+OFFSET_CORNERS := SS TT FF
+
+$(OFFSET_DIR)/%.rpt: scripts/stamp_offset.tcl scripts/flat_design.tcl $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
+		constraints/banteng.func.sdc
+	mkdir -p $(@D)
+	$(call flat_env,$*) CORNER=$* SDC=constraints/banteng.func.sdc REPORT=$@.part \
+		$(REPORT_STA) scripts/stamp_offset.tcl > $(OFFSET_DIR)/$*.log 2>&1 || (tail -5 $(OFFSET_DIR)/$*.log; exit 1)
+	mv $@.part $@
+
+stamp-offset: $(foreach corner,$(OFFSET_CORNERS),$(OFFSET_DIR)/$(corner).rpt)
+	grep -h '^STAMP OFFSET' $^
 
 # worst static IR drop of both levels together
 ir-sum:
