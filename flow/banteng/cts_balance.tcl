@@ -61,6 +61,8 @@ proc balance_branches {clock_name partition_pins internal} {
   set partition_arrivals {}
   foreach pin $partition_pins {
     lappend partition_arrivals [expr {[balance_rise_arrival $pin] + $internal}]
+    utl::info FLW 79 [format "%s: clock at %.1f ps, its registers at %.1f ps" [get_full_name $pin] \
+      [balance_rise_arrival $pin] [lindex $partition_arrivals end]]
   }
   set target [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]
 
@@ -267,6 +269,72 @@ set partition_clock_pins [get_pins u_port*/clk_1g]
 if {[llength $partition_clock_pins] != 4} {
   utl::error FLW 73 "the top has [llength $partition_clock_pins] partition clock pins, not 4"
 }
+# The partitions take clk_1g from a trunk of their own: a buffer at the centre of their four clock pins, one
+# between each pair and one beside each pin, all in the band's rows. The tree builder balanced the pins against
+# the top's registers with the views' latency, put delay buffers ahead of them and reached them 80 ps apart.
+# The trunk reaches them as early as it can, and the top's registers are balanced to them below.
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set block [ord::get_db_block]
+set pins {}
+foreach pin $partition_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] $iterm]
+}
+set pins [lsort -integer -index 0 $pins]
+set trunk_y [expr {[lindex $pins 0 1] + 1500}]
+set centre [expr {([lindex $pins 1 0] + [lindex $pins 2 0]) / 2}]
+set root [trunk_buffer clktrunk_root BUFx24_ASAP7_75t_L $centre $trunk_y [[$block findBTerm clk_1g] getNet]]
+foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+  set middle [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+  set branch [trunk_buffer clktrunk_$side BUFx24_ASAP7_75t_L $middle $trunk_y $root]
+  foreach entry $pair {
+    lassign $entry x y iterm
+    set leaf [trunk_buffer clktrunk_[[$iterm getInst] getName] BUFx16f_ASAP7_75t_L $x $trunk_y $branch]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+}
+
+# the builder's buffers that served only the partitions are left without loads
+set removed 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+utl::info FLW 80 "partition clock pins on their own trunk; $removed idle tree buffers removed"
+estimate_parasitics -placement
+
 set internal_latency [balance_internal_latency [lindex [block_libraries $corner] 0] clk_1g]
 utl::info FLW 74 "partition clock latency from its view: $internal_latency ps"
 estimate_parasitics -placement
