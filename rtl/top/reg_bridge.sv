@@ -47,6 +47,7 @@ module reg_bridge (
   logic        ack_level;
   logic        req_seen;
   logic        armed;
+  logic [4:0]  settle;
   logic        abandoned;
   logic        held_err;
   logic [31:0] held_rdata;
@@ -123,11 +124,23 @@ module reg_bridge (
   end
 
   // core side
+  // The core side arms only when the whole core domain has left reset, at edge 33 after the
+  // release. The register side sees a core reset up to two clk_reg edges late, and a request
+  // raised then would otherwise reach the top logic after a short reset and take effect
+  // although it is refused.
+  always_ff @(posedge clk_1g) begin
+    if (!core_rst_n) begin
+      settle <= 5'd28;
+    end else if (settle != 5'd0) begin
+      settle <= settle - 5'd1;
+    end
+  end
+
   always_ff @(posedge clk_1g) begin
     if (!core_rst_n) begin
       serve_state <= SERVE_IDLE;
       ack_level <= 1'b0;
-      armed <= !req_seen;
+      armed <= 1'b0;
       abandoned <= 1'b0;
       request_valid <= 1'b0;
     end else begin
@@ -135,7 +148,7 @@ module reg_bridge (
       case (serve_state)
         SERVE_IDLE: begin
           if (!req_seen) begin
-            armed <= 1'b1;
+            armed <= (settle == 5'd0);
           end else if (armed) begin
             request_valid <= 1'b1;
             abandoned <= 1'b0;
