@@ -40,7 +40,7 @@ model-check:
 	$(VERILATOR) --top-module model_vectors_tb --Mdir $(BUILD_ROOT)/model_check/obj tb/msec_reference_pkg.sv tb/model_vectors_tb.sv \
 		> $(BUILD_ROOT)/model_check/build.log 2>&1
 	$(BUILD_ROOT)/model_check/obj/Vmodel_vectors_tb | tee $(BUILD_ROOT)/model_check/run.log
-	tail -1 $(BUILD_ROOT)/model_check/run.log | grep -q PASS
+	grep -q '^MODEL VECTORS PASS' $(BUILD_ROOT)/model_check/run.log
 
 # protocol models, outside CI
 model:
@@ -87,6 +87,8 @@ ci-function:
 	signoff run signoff/egress_port.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/egress_port-function
 	signoff run signoff/banteng.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/banteng-function
 
+# placement is the longest job, so it takes most of the machine while the others run
+ci-flow: THREADS := 10
 ci-flow: place-egress_port
 	$(MAKE) check-floorplan-egress_port
 	$(MAKE) check-floorplan-fails

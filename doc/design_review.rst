@@ -44,10 +44,10 @@ Serious findings
        minimum length in each ``clk_reg`` cycle of an enable transfer under traffic, then key and packet-number writes to
        that association in the first cycle after reset, expecting ``reg_err`` exactly when the association reads
        enabled. ``bridge_resets``: either reset in each cycle of a key write, a ``PN_LO`` read and an ``ASSOC_CTRL``
-       write. It fails on the current RTL. An ``ASSOC_CTRL`` write whose request meets a minimum core reset in the third
-       or fourth ``clk_reg`` cycle after it was raised reaches the core after the core's own reset has ended. The write
-       takes effect and is answered with ``reg_err``, although *Banteng-MSEC interface* allows a refused request to
-       take effect only before the reset.
+       write. It failed on the RTL of the first freeze: an ``ASSOC_CTRL`` write whose request met a minimum core reset
+       in the third or fourth ``clk_reg`` cycle after it was raised reached the core after the top's own reset had
+       ended, and took effect although it was answered with ``reg_err``. The bridge's core side now takes no request
+       before edge 33 after the core reset, where the core domain leaves reset, and the run passes.
    * - DR-05
      - ``tx_tready`` held low for one cycle at the start of a queued Sync slid the frame by four cycles after the
        sample, giving a 20-cycle latency.

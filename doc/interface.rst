@@ -493,7 +493,9 @@ the core had already sent towards ``clk_reg`` before its reset can still raise `
 third edge or earlier, and a host that samples ``reg_ack`` at the edge after it rises sees that answer at the fourth
 edge. A ``reg_ack`` raised at the fourth edge carries ``reg_err``, so such a host sees a refusal from the fifth edge
 on. A request refused in this window may still have taken effect in the core, as stated under "Concurrent
-requests".
+requests". The core side of the register bridge takes no request before edge 33 after ``core_rst_n``
+rises, so a request that the register unit raised after the fall and then refused never takes effect after the
+reset.
 
 Register map
 ------------
@@ -919,7 +921,7 @@ Edges are ``clk_1g`` edges after ``core_rst_n`` rises.
    * - 28
      - Partition ``clk_250`` domain released
    * - 33
-     - Partition ``clk_1g`` domain released, end of the core domain's reset
+     - Partition ``clk_1g`` domain released, end of the core domain's reset, register bridge takes requests
    * - 35
      - ``ing_ready`` and ``ing_space`` at the partition ports can be high
    * - 37
