@@ -115,7 +115,7 @@ $(BUILD_ROOT)/%/routed.odb: $(BUILD_ROOT)/%/groute.odb flow/lib/droute.tcl
 	$(call flow_env,$*) timeout 10800 openroad -no_init -exit -threads $(THREADS) -log $(@D)/droute.log flow/lib/droute.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/droute.log; exit 1)
 
-$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/routed.odb flow/lib/finish.tcl
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/eco.odb flow/lib/finish.tcl
 	$(call flow_env,$*) $(OPENROAD) -log $(@D)/finish.log flow/lib/finish.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/finish.log; exit 1)
 
@@ -155,14 +155,22 @@ handoff:
 	$(MAKE) PARTITION_SOURCE=final handoff-egress_port
 	$(MAKE) PARTITION_SOURCE=final handoff-banteng
 
-# hold repair on the routed database, one corner a session: SS and FF in functional mode, FF in shift mode
+# Hold repair on the routed database, one corner and mode a session as sign-off times them, with the slow corner's
+# setup last. Each session routes its new nets globally only, and the detailed router runs once at the end.
 eco-%: $(BUILD_ROOT)/%/eco.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/eco.odb
 
-$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc flow/lib/eco.tcl
-	$(call flow_env,$*) INPUT=routed STAGE=eco_slow MODE=func CORNER=SS STEPS="hold" $(OPENROAD) \
-		-log $(@D)/eco_slow.log flow/lib/eco.tcl > /dev/null || (grep -E 'ERROR|FLW' $(@D)/eco_slow.log; exit 1)
-	$(call flow_env,$*) INPUT=eco_slow STAGE=eco_fast MODE=func CORNER=FF STEPS="hold" $(OPENROAD) \
-		-log $(@D)/eco_fast.log flow/lib/eco.tcl > /dev/null || (grep -E 'ERROR|FLW' $(@D)/eco_fast.log; exit 1)
-	$(call flow_env,$*) INPUT=eco_fast STAGE=eco MODE=shift CORNER=FF STEPS="hold" $(OPENROAD) \
-		-log $(@D)/eco.log flow/lib/eco.tcl > /dev/null || (grep -E 'ERROR|FLW' $(@D)/eco.log; exit 1)
+eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STEPS="$(6)" \
+	$(OPENROAD) -log $(BUILD_ROOT)/$(1)/$(3).log flow/lib/eco.tcl > /dev/null \
+	|| (grep -E 'ERROR|FLW' $(BUILD_ROOT)/$(1)/$(3).log; exit 1)
+
+$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/eco.tcl
+	$(call eco_step,$*,routed,eco_slow,func,SS,hold)
+	$(call eco_step,$*,eco_slow,eco_fast,func,FF,hold)
+	$(call eco_step,$*,eco_fast,eco_shift,shift,FF,hold)
+	$(call eco_step,$*,eco_shift,eco_shift_slow,shift,SS,hold)
+	$(call eco_step,$*,eco_shift_slow,eco_typical,func,TT,hold)
+	$(call eco_step,$*,eco_typical,eco_shift_typical,shift,TT,hold)
+	$(call eco_step,$*,eco_shift_typical,eco_last,func,SS,setup hold)
+	$(call eco_step,$*,eco_last,eco,,SS,route)
+	grep FLW-0073 $(@D)/eco.log

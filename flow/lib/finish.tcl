@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 
 # A port's net carries the port's name. Where the clock tree stage put a buffer ahead of a port, the net that
 # the port left keeps the port's name, and the netlist would then give the port two drivers and a loop.
@@ -50,6 +50,10 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# the timer takes the extracted parasitics only through a SPEF
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_clock_slack $build_dir/final_slack.rpt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
