@@ -52,7 +52,3 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # The partitions take the raw core reset and release it through their own synchronizers, so their views
 # give the pin no check. The wire to it gets the same bound as the reset port inside the partition.
 set_max_delay 10000 -to [get_pins u_port*/rst_n]
-
-# The partitions' views are written with the scan enable held low, so they give its pin and the chain inputs
-# no check. The partitions expect both 5.1 ns after the tester's edge, and the top gets 600 ps of that.
-set_max_delay 5100 -from [get_ports {scan_en scan_in[*]}] -to [get_pins {u_port*/scan_en u_port*/scan_in[*]}]

@@ -7,7 +7,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk_1g]
 # the transmit port and tx_clk without any. The clock muxes therefore pass clk_1g here, which keeps
 # the transmit data and its forwarded clock on one common path from clk_1g.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# scan_en stays free, so that its pin keeps the setup and hold arcs that the top's shift mode times
 
 # The model is written without a driving cell, which it would count into every arc.
 set_load 10 [all_outputs]
