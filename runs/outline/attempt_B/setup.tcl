@@ -1,0 +1,25 @@
+set hardened_blocks {egress_port}
+set top_routing_layer M7
+set supply_pin_layer M7
+set target_utilization 0.52
+set die_aspect 2.0
+set die_area_limit 95000.0
+set macro_halo 1.08
+set chain_count 4
+set chain_first_port 32
+set placement_density 0.65
+set repair_at_placement 1
+set asynchronous_pins {u_port*/rst_n}
+
+proc pin_side {name} {
+  if {[regexp {^tx[0-3]_} $name]} {
+    return south
+  }
+  if {[regexp {^(reg_|clk_reg|test_mode|scan_)} $name]} {
+    return west
+  }
+  return north
+}
+
+set core_margin 1.08
+set transmit_strip 0.0
