@@ -4,7 +4,7 @@ GHASH_DIGIT ?=
 BUILD_ROOT ?= build
 FLOW_DIR := $(CURDIR)/flow
 RTL_FILES ?= $(filter-out rtl/common/clock_gate.sv rtl/common/clock_mux.sv,$(sort $(shell find rtl -name '*.sv')))
-OPENROAD := timeout 3600 openroad -no_init -exit -threads $(THREADS)
+OPENROAD = timeout 3600 openroad -no_init -exit -threads $(THREADS)
 
 flow_env = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) OUTPUT_DIR=$(BUILD_ROOT)/$(1) FLOW_DIR=$(FLOW_DIR) \
 	THREADS=$(THREADS) ABC_DELAY=$(ABC_DELAY) GHASH_DIGIT=$(GHASH_DIGIT) TMPDIR=/tmp
