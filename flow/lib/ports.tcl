@@ -6,6 +6,7 @@ proc buffer_bare_inputs {buffer_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
   set inserted 0
+  set buffers {}
   foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] eq "test_mode"} {
@@ -26,11 +27,15 @@ proc buffer_bare_inputs {buffer_name} {
     $port connect $port_net
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
-    $buffer setDoNotTouch 1
+    lappend buffers $buffer
     utl::info FLW 130 "[$port getName] gets a buffer at its pin"
     incr inserted
   }
+  # global_connect leaves out a dont_touch cell
   global_connect
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
   utl::info FLW 131 "$inserted input ports buffered"
   return $inserted
 }
