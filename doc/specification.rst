@@ -612,17 +612,23 @@ The top's core is then set by the row of partitions, not by its utilization targ
    * - Top utilization
      - 15.1%
 
-The specification's 52% would need a core of about 92,600 um\ :sup:`2`, 430.4 x 215.2 um at 2:1, which is narrower
-than the four partitions and the macro column. Even with partitions abutting, a band of 10 um forces a width of
-438.5 um and 36.8%. A first floorplan at 31.7% (29 um column, 12.4 um band, no west channel) overflowed in the band
+The specification's 52% and its outline goal of 95,000 um\ :sup:`2` give a die of about 434 x 217 um at 2:1, which
+leaves about 9 um of height for the band and the transmit strip together and about 27 um of width for the column
+and the channels. A first floorplan at 31.7% (29 um column, 12.4 um band, no west channel) overflowed in the band
 and over port 0, where the register and scan nets had no way up. The west channel, a 36 um column and a 21 um band
 routed with no overflow at placement, but once the clock tree and hold buffers were in, the association register
 files' read nets and the header builder's word select took detours of three to four times their length up the
 column's 9.6 um channels, and a path read -1,782 ps at global route. Each register file brings about 210 pins to
 its channel. The column is now 56 um, which leaves two 19.6 um channels, the band grows to 30.8 um with the 2:1
 core, and global route gives +12 ps with no overflow. The top is held to 15.1%.
-The 52% target stays open. The band's routing is checked by
-a global route before the floorplan is accepted.
+Three floorplans within that outline (94,928 um\ :sup:`2`, 52.0 to 53.3%) were judged at global route: a 25.4 um
+column with the partitions abutting in pairs and the transmit pins straight below theirs, the same with each
+partition's boundary registers fenced above its pins, and the register files facing one centre channel. None routes
+(93,370 overflow at best). Above the partitions the top has only M7, which runs north to south, so every east-west
+net passes the band, whose 9.18 um give about 430 usable horizontal tracks against about 500 nets across each cut.
+A probe at 100,000 um\ :sup:`2` routes once placed but not after the clock tree and hold repair. The 52% target and
+the outline goal stay open, and the top is held to the floorplan above. The band's routing is checked by a global
+route before a floorplan is accepted.
 
 Clock tree
 ----------
