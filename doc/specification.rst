@@ -594,7 +594,7 @@ The top's core is then set by the row of partitions, not by its utilization targ
    * - Item
      - Value
    * - Four partition footprints
-     - 83,875 um\ :sup:`2`
+     - 84,563 um\ :sup:`2`
    * - Plain channels (two 2 um keep-outs on the M5 pitch)
      - 4.032 um
    * - West channel for the register and scan nets
@@ -604,13 +604,13 @@ The top's core is then set by the row of partitions, not by its utilization targ
    * - Transmit strip below the partitions
      - 2.7 um
    * - North band
-     - 30.78 um
+     - 31.05 um
    * - Core
-     - 481.032 x 240.57 um, aspect 2.00
+     - 481.896 x 241.11 um, aspect 2.00
    * - Top cells and macros (flops at 0.36 um\ :sup:`2`)
-     - 4,597 um\ :sup:`2`, of which the seven macros take 1,994 um\ :sup:`2`
+     - 4,649 um\ :sup:`2`, of which the seven macros take 1,994 um\ :sup:`2`
    * - Top utilization
-     - 15.1%
+     - 14.7%
 
 The specification's 52% and its outline goal of 95,000 um\ :sup:`2` give a die of about 434 x 217 um at 2:1, which
 leaves about 9 um of height for the band and the transmit strip together and about 27 um of width for the column
@@ -620,7 +620,7 @@ routed with no overflow at placement, but once the clock tree and hold buffers w
 files' read nets and the header builder's word select took detours of three to four times their length up the
 column's 9.6 um channels, and a path read -1,782 ps at global route. Each register file brings about 210 pins to
 its channel. The column is now 56 um, which leaves two 19.6 um channels, the band grows to 30.8 um with the 2:1
-core, and global route gives +12 ps with no overflow. The top is held to 15.1%.
+core, and global route gives +12 ps with no overflow. The top is held to 14.7%.
 Three floorplans within that outline (94,928 um\ :sup:`2`, 52.0 to 53.3%) were judged at global route: a 25.4 um
 column with the partitions abutting in pairs and the transmit pins straight below theirs, the same with each
 partition's boundary registers fenced above its pins, and the register files facing one centre channel. None routes
