@@ -98,13 +98,14 @@ report_clock_slack $build_dir/$stage.before.rpt
 set cells [cell_states]
 set pins [net_pins]
 
-# Margins in ps. Hold keeps a little for the new nets' routing, setup is only repaired where it fails.
+# Margins in ps: both keep a little for the routing of new nets, and of every net once the router starts afresh
+# (a margin of 0 left the top at -5.8 ps).
 set start [clock seconds]
 global_route -start_incremental
 foreach step $::env(STEPS) {
   switch $step {
     hold { repair_timing -hold -hold_margin 5 }
-    setup { repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap }
+    setup { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap }
   }
 }
 
