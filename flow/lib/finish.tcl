@@ -19,6 +19,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A register named after the output bit that it drives shares its name with the port's net, and the parasitics'
+# nodes of that net (cfg_rdata[7]:12) then read as the register's pins.
+foreach bterm [$block getBTerms] {
+  set name [string map {[ \\[ ] \\]} [$bterm getName]]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst rename ${name}_q
+    utl::info FLW 67 "register [$bterm getName] is now ${name}_q"
+  }
+}
+
 # fill after routing: the fillers have no pins, and each threshold's rows need their own
 set fillers {}
 foreach vt {R L SL} {

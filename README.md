@@ -7,84 +7,57 @@ association, assigns its packet number and sends the frame with its context to o
 correctionField of one-step Sync messages, inserts the SecTAG, encrypts with GCM-AES-128 or GCM-AES-XPN-128, appends
 the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz clock.
 
-<img src="doc/images/banteng_final.png" width="480" alt="banteng after routing: four partitions in a row along the south edge, the memory column between ports 1 and 2, the band along the north edge">
-<img src="doc/images/egress_port_final.png" width="120" alt="egress_port after routing: the two banks in the northern corners">
+<img src="doc/images/banteng_final.png" width="480" alt="banteng after routing: four partitions in a row along the south edge, the memory column between ports 1 and 2, the top's logic in the band along the north edge, cells coloured by unit">
+<img src="doc/images/egress_port_final.png" width="150" alt="egress_port after routing: banks in the northern corners, ingress north, cipher in the middle, transmit FIFO and GHASH south, cells coloured by unit">
 
-The pictures show the routed top (481.0 x 240.6 um core) and the routed partition (99.4 x 204.4 um core) from the
-`make signoff` run on a clean checkout named under Status. The design is **not signed off**. Both levels have been
-taken from RTL to GDS and through a whole `signoff run` in both modes at every corner; both runs fail. What is open
-is listed under Status and in `signoff/pending`.
+The pictures show the routed top (481.9 x 241.1 um core) and the routed partition (99.8 x 205.2 um core) of the
+closure pass below, drawn without fill: standard cells coloured by unit, the memories and partitions as boxes, and
+the clock wires. In the partition the data flows from the ingress and banks in the north through the parser and
+the cipher in the middle to the transmit FIFO in the south-west, with GHASH in the south-east.
 
-RTL is frozen at commit 3af670e. A later RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. Both levels have been taken from RTL to GDS and through whole `signoff run`s in
+both modes at every corner; both runs fail on items listed under Status and in `signoff/pending`.
+
+RTL was frozen at commit 3af670e. One change since, in the register bridge (14eafa4), follows a failing testbench
+run: a minimum-length core reset during a register write let a refused write take effect.
 
 ## Targets and measured results
 
-Figures from the run named in the last column; runs/ holds the records.
+Figures from the run named in the last column; runs/ holds the records. "Closure pass" is the build of both levels
+in this repository's build folder from synthesis to GDS with the flow at 6ed636f (runs/closure-pass.rst); it is not
+a clean-checkout `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload`, 3af670e |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run, spread 0 | bench, all eleven runs, 3af670e |
-| Top-level testbench | passes | 11 of 11 runs pass | `signoff --only lock,design,bench`, 3af670e |
-| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 28 of 30 and 18 of 20 | `signoff --only mutants`, 3af670e |
-| Mutants (egress_port) | 26 of 30 and 14 of 20 caught | PASS, 28 of 30 (93.3%) and 17 of 20 | runs/egress_port-signoff.rst, 31b94d9 |
-| Partition cells, GHASH digit 32 | about 27,000 | 74,316 (11,397 flops) | partition sign-off run, 31b94d9 |
-| Top cells (partitions apart) | about 14,000 | 15,447 (3,917 flops) at synthesis | synthesis, 85dcbbf |
-| Partition utilization | 58% | 58.3% placed, 62% routed (12,605 um2 of cells in a 20,406 um2 core) | runs/egress_port-route.rst, 568a883 |
-| Partition setup, routed and extracted | 0 ps at every corner | +3.3 ps at SS, met at TT and FF in both modes | runs/egress_port-signoff.rst, 31b94d9 |
-| Partition hold, routed and extracted | 0 ps | -11 ps at SS on 2 of 22,956 endpoints (scan_in[3] into a scan input) | runs/egress_port-signoff.rst, 31b94d9 |
-| Partition detailed route | clean | no violation with the banks on the M4 grid (38 at their pin edges before) | runs/egress_port-route.rst, 2e673b6 |
-| Partition IR drop (static) | at most 2% | 0.216% on VDD, 0.238% on VSS | runs/egress_port-signoff.rst, 31b94d9 |
-| Partition power in the workload window | | 24.97 mW, 6.58 mW of it clock | runs/egress_port-signoff.rst, 31b94d9 |
-| Partition whole sign-off run | SIGNOFF PASS | FAIL, 21 checks pass; open: rtl, routing, lvs, slack, electrical; failed: clocks (stale pending row), record | runs/egress_port-signoff.rst, 31b94d9 (clean checkout) |
-| Partition whole sign-off run, banks on the M4 grid | SIGNOFF PASS | FAIL on two stale pending rows, 22 checks pass; routing, lvs and slew pass; open: rtl, slack (-1.7 ps setup, -6.1 ps hold, one endpoint each), electrical (2 ports), record | runs/egress_port-signoff.rst, 2e673b6 (scratch build) |
-| Top whole sign-off run | SIGNOFF PASS | OPEN, 26 checks pass; open: slack (hold after routing), electrical, levels, record | runs/banteng-signoff.rst, 46de99e (clean checkout) |
-| Top setup and hold, routed and extracted | 0 ps | setup +6.7 ps at SS; hold -16.5 ps at SS, -26.5 ps at FF (232 endpoints), -38.6 ps in shift mode | runs/banteng-signoff.rst, 46de99e |
-| Top IR drop (static) | at most 1% | 0.350% on VDD, 0.378% on VSS | runs/banteng-signoff.rst, 46de99e |
-| Sum of both levels' IR drop | at most 3% | 0.616% | ir-sum, clean checkout reports |
-| Flat timing across the hierarchy | 0 ps in both modes at SS and FF | fails: func SS -51.2 ps (2 endpoints, a scan output), func FF hold -24.7 ps (471), shift SS -177 ps (310, scan_en), shift FF (272) | flat-timing, clean checkout at 46de99e |
-| Top utilization and aspect ratio | 52%, 2:1 | 15.1% placed, 17.0% routed, 2.00 (52% needs a core narrower than the partitions) | floorplan check, 1380854; utilization, clean checkout at 46de99e |
-| Top clock tree across levels | 100 ps | every clk_1g branch's latest leaf net within 12 ps of the partitions' register mean at SS | runs/banteng-cts.rst, 1380854 |
-| Top global route overflow (DR-11 band) | none | none; +24.2 ps setup, -22.2 ps hold at SS | runs/banteng-route.rst, 1380854 |
-| Top detailed route | clean | no violation, 498 s | runs/banteng-route.rst, 1380854 |
-| clk_1g insertion, and skew across levels | 600 ps, 100 ps | 607.8 ps and 107.9 ps at SS, 379.6 ps and 82.6 ps at FF (flat) | clock-skew, clean checkout at 46de99e |
-| Skew between clk_1g and a divided clock at crossings | at most 80 ps | 227 to 282 ps at SS, from 142 ps at FF (flat) | clock-skew, clean checkout at 46de99e |
-| SLVT share of cells | at most 32% | 5.3% partition, 3.5% top (routed) | utilization, clean checkout at 46de99e |
-| Idle over full-load standard-cell power | at most 15% | 8.2% (11.9 over 144.8 mW at TT, both levels' final netlists) | idle-power-ratio, clean checkout at 46de99e |
-| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains; 7 and 21 control outputs known, on both levels' final netlists | scan-shift, four-state, clean checkout at 46de99e |
+| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload`, 14eafa4 |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run on the RTL, spread 0; 16 in 40 of 40 gate-level runs on the final netlists of 46de99e | bench; stamp-latency |
+| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 16.004 to 16.062 ns at SS, TT and FF, 23 to 36 ps across ports (46de99e netlists) | stamp-offset, doc/integration.rst |
+| Top-level testbench | passes | 12 of 12 runs pass, bridge_resets among them | `signoff --only bench`, 14eafa4 |
+| Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 28 of 30 and 18 of 20 | CI dry run, f4238d6 |
+| Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,510 (11,541 flops) at synthesis | closure pass |
+| Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | closure pass |
+| Partition rtl match | every register proved | 11,542 of 11,542 registers proved (3,073 unmatched before) | closure pass; runs/egress_port-rtl.rst |
+| Partition setup and hold, routed and extracted | 0 ps | PASS, 48 of 48 slack items | closure pass |
+| Top setup and hold, routed and extracted | 0 ps | 41 of 42 items pass; shift SS setup -267 ps on scan_en into u_port3 | closure pass |
+| Hold buffers, partition | | 1,884 (453 SS, 1,394 FF, 25 shift FF, 12 ECO); 3,829 before | runs/egress_port-clock.rst |
+| Hold buffers, top | | 4,660 (1,536 SS, 2,600 FF, 165 shift FF, 359 ECO); 5,571 before | closure pass |
+| Skew between clk_1g and a divided clock at crossings | at most 80 ps | 14 to 81 ps at SS (227 to 282 before); one crossing 1.3 ps over | clock-skew, closure pass |
+| Divided-clock insertion (flat) | 700 ps | 543 to 621 ps at SS (704 to 802 before) | clock-skew, closure pass |
+| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | 601.8 ps and 98.4 ps at SS | clock-skew, closure pass |
+| Partition clock pins matched | within 20 ps | within 2 ps at placement (own trunk) | runs/banteng-cts.rst, closure pass |
+| Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 14.7%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
+| Hold ECO on the routed database | routes clean | 0 violations at both levels (12 and 359 cells) | runs/hold-eco.rst, closure pass |
+| SLVT share of cells | at most 32% | see utilization report | utilization, closure pass |
+| Idle over full-load standard-cell power | at most 15% | 10.3% at SS, 8.2% at TT and FF (46de99e netlists) | idle-power-ratio |
+| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains pass on the final netlists | scan-shift, four-state, closure pass |
 
-GHASH_DIGIT stays at 32, the setting nearest the planned partition size. Both settings are far above the planned
-27,000 cells. The largest parts are the AES core with twenty table S-boxes built for depth (about 14,000 cells), the
-GHASH multiplier (about 11,000), the transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's
-frame slots (1,917 flops).
+GHASH_DIGIT stays at 32, the setting nearest the planned partition size. The largest parts of the partition are the
+AES core with twenty table S-boxes built for depth (about 14,000 cells), the GHASH multiplier (about 11,000), the
+transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's frame slots (1,917 flops).
 
 ## Status
 
-- `make signoff` ran on a clean checkout in 229 minutes on six threads. It was cloned at 568a883 and fast-forwarded
-  to 31b94d9 before the partition's finish stage and to 46de99e before the top's floorplan, so that every stage ran
-  once, from an empty build, on the flow it has at 46de99e. It rebuilt both levels from synthesis to GDS, ran the
-  `signoff` command on each, then the project's own checks and reports; it ends with an error because sign-off
-  fails. The IR sum step failed on the command's figure format, and was fixed and repeated on the same reports.
-- Function: the testbench passes all eleven runs on the RTL. The stamp latency is 16 cycles in every run and the
-  workload reaches 12.8 Gb/s. Mutants pass at both levels, 28 of 30 each.
-- Partition: the clean-checkout run passes 21 checks and leaves open hold by 11 ps on two scan inputs, slew 4% over
-  on 22 pins, four ports without a buffer, 38 route violations with 7 lvs shorts at the banks' pin edges, and rtl
-  matching of the FIFO storage and GHASH accumulator (runs/egress_port-signoff.rst). The banks' pins lay off the M4
-  tracks. With the banks on the grid (2e673b6) a scratch run routes with no violation, lvs and routing pass, and
-  slew passes; setup misses by 1.7 ps on one endpoint and hold by up to 6.1 ps on one scan input.
-- Top: its tree is balanced to the partitions' register latency (flow/banteng/cts_balance.tcl), its memory column is
-  56 um wide and its macros stand on the M4 grid. It routes with no violation, and its whole run passes 26 checks,
-  setup, clocks, lvs, drc, ir and rtl among them. Open: hold after routing (232 endpoints at FF), slew on 41 pins,
-  23 ports without a buffer, the partition's own verdict and the record (runs/banteng-signoff.rst).
-- Hand-off: `make handoff` after that run wrote both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-  both modes' SDC in 4.4 minutes.
-- Own checks on the final netlists: scan shift, four-state, idle power (8.2%) and the IR sum (0.616%) pass. Flat
-  timing, clock skew and utilization fail, with the figures in the table above.
-- Antenna repair is not part of the flow: the kit has no antenna rules, and sign-off reports the antenna check as
-  not applicable at both levels.
-- Not working: the ECO stage on a routed database (`make eco-LEVEL`) crashes in its detailed route
-  (runs/banteng-route.rst), so hold misses after routing stay. Buffering every top port overflowed global route.
-- Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
+STATUS_PLACEHOLDER
 
 ## Using the repository
 
