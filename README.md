@@ -57,26 +57,55 @@ transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's fr
 
 ## Status
 
-STATUS_PLACEHOLDER
+- Closure pass (runs/closure-pass.rst): both levels rebuilt from synthesis to GDS with every change below, routed
+  with no violation, hold repaired on the routed databases by the ECO stage, and put through whole sign-off runs.
+  It ran in the repository's build folder with a few steps done by hand, which the record lists; a clean-checkout
+  `make signoff` of this flow has not run yet.
+- Partition: its whole run passes 23 checks, among them rtl (every register proved), equiv, lvs, drc, routing,
+  slack (48 of 48), crossings, gatesim and mutants, and its outline goal (21,141 um2). It fails clocks, since the
+  divider's clock registers sit on the clk_1g pin's net with no tree between, and slew on 21 pins at SS after the
+  ECO's full reroute. Its power, ir and parasitics checks stopped on a register that shared its name with the
+  output bit it drives; finish now renames it, and a second run on the renamed database is recorded in
+  runs/egress_port-signoff.rst.
+- Top: its whole run fails slack on one path (scan_en into port 3 in shift mode, -267 ps), slew on the clk_reg
+  tree's net into the memory column (0.596 ns), clock-pin slew on 4 pins at TT, a scan-output crossing whose
+  listed chain end moved, its outline goal and the partition's verdict. Hold now passes in both modes at every
+  corner; it missed by up to 38.6 ps before.
+- Clocks: the partition's divider stands at the clk_1g pin in SLVT and clk_1g is padded to the divided trees, so
+  the crossings came from 227 to 282 ps down to 14 to 81 ps and the divided insertion from 704 to 802 ps down to
+  543 to 621 ps (flat, SS). The partitions take clk_1g from a trunk of their own, matched within 2 ps at
+  placement. Hold buffers fell from 3,829 to 1,884 in the partition and from 5,571 to 4,660 at the top.
+- Outline: three floorplans within 95,000 um2 at 2:1 were judged at global route and none routes
+  (runs/banteng-outline.rst). The top keeps its 117,756 um2 floorplan at 14.7%.
+- Function: the testbench has twelve runs and all pass. The new bridge_resets run found a register bridge fault,
+  fixed in 14eafa4. The tready_fresh term, which no run can catch, is proved redundant by `make formal-tready-fresh`.
+- Own checks on this pass's netlists: scan shift (8 of 8 and 4 of 4 chains) and four-state pass. Flat timing fails
+  on the scan_en path into port 3 in shift mode (-780.5 ps) and on a scan input of port 2 (-87.5 ps), and clock skew
+  by 1.8 ps of insertion and 1.3 ps on one crossing; the figures are in signoff/pending.
+- Antenna repair is not part of the flow: the kit has no antenna rules, and sign-off reports the check as not
+  applicable at both levels.
+- Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (25 minutes on a clean checkout at 17d3400): lock, design, bench and coverage on both levels, mutants on the top, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
-| `make bench` | Builds the top-level testbench with Verilator and runs its eleven cases |
+| `make ci` | The test command (33 minutes on a clean checkout at f4238d6, on a busy machine): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
+| `make bench` | Builds the top-level testbench with Verilator and runs its twelve cases |
+| `make formal-tready-fresh`, `formal-tready-fresh-fails` | Proves with SymbiYosys that the transmit start's tready_fresh term is redundant while resets come only at the start, and that the proof fails with the settle count removed |
 | `make model-check` | Checks the reference model against the published test vectors |
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `droute-LEVEL`, `final-LEVEL` | Flow stages of `egress_port` or `banteng`, each saving a database under build/LEVEL; the top's stages after placement take the finished partition's views with `PARTITION_SOURCE=final` |
-| `make signoff` | Both levels to GDS, `signoff run` on each, then the project's own checks: scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum (229 minutes on six threads from a clean checkout) |
+| `make signoff` | Both levels to GDS with the hold ECO, `signoff run` on each, then the project's own checks: scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum, stamp latency and offset (229 minutes on six threads from a clean checkout at 46de99e, before the ECO stage joined the chain) |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode of both levels under build/handoff; the partition's Liberty is the view the top was built and signed off with (4.4 minutes after the clean-checkout `make signoff`) |
-| `make scan-shift-LEVEL`, `four-state-LEVEL`, `flat-timing`, `clock-skew`, `utilization`, `idle-power-ratio`, `ir-sum` | The project's own checks one by one; each has a `-fails` target that must reject a planted bad input |
+| `make scan-shift-LEVEL`, `four-state-LEVEL`, `flat-timing`, `clock-skew`, `utilization`, `idle-power-ratio`, `ir-sum`, `stamp-latency` | The project's own checks one by one; each has a `-fails` target that must reject a planted bad input |
+| `make stamp-offset` | The stamp offset at the ports by STA on both final netlists at SS, TT and FF (a figure without a limit) |
 | `make check-floorplan-egress_port` | Holds the placed partition to the floorplan and scan targets |
 | `make picture-egress_port`, `picture-final-LEVEL` | Renders doc/images/egress_port_placed.png, or the finished level's layout to doc/images/LEVEL_final.png |
-| `make eco-LEVEL` | Hold repair on the routed database, SS and FF in functional mode and FF in shift mode; its detailed route does not complete yet (runs/banteng-route.rst) |
+| `make eco-LEVEL` | Hold repair on the routed database, one session for each corner and mode, then setup at SS and one detailed route; part of the chain between `droute-LEVEL` and `final-LEVEL` (runs/hold-eco.rst) |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog (four-state check), KLayout's Python module, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
+Verilator 5, Icarus Verilog (four-state check), SymbiYosys (the tready_fresh proof), KLayout's Python module, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
 `rumur` (Debian package) is needed only for `make model`.
 
 | Folder | Contents |
