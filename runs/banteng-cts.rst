@@ -57,3 +57,27 @@ Hold repair, one corner a session, then inserted 1,739 buffers at SS, 2,586 at F
 Most go to the fabric inputs, whose capture registers lie 40 ps after the mean arrival at FF while they meet it
 at SS, and to the lookup and time-of-day registers. Global route with its own repair: +24.2 ps setup and
 -22.2 ps hold at SS, no overflow.
+
+Partition trunk
+---------------
+
+With the partition's clock structure of this pass (runs/egress_port-clock.rst), its view gives a
+``max_clock_tree_path`` of 409 ps and a ``min_clock_tree_path`` of 1.7 ps (the divider's registers on the pin's own
+net), and its ``clk_1g`` pin 24.1 fF. A tree stage on the clean-checkout top placement then put chains of delay
+buffers ahead of the partitions' pins, which it balanced against the top's registers with the views' latency::
+
+    [INFO FLW-0079] u_port0/clk_1g: clock at 322.4 ps, its registers at 731.5 ps
+    [INFO FLW-0079] u_port1/clk_1g: clock at 365.8 ps, its registers at 774.9 ps
+    [INFO FLW-0079] u_port2/clk_1g: clock at 285.2 ps, its registers at 677.5 ps
+    [INFO FLW-0079] u_port3/clk_1g: clock at 310.7 ps, its registers at 719.8 ps
+
+Taking those delay buffers out left long unbuffered wires and pins 184 to 357 ps apart. The balancing step now
+gives the four pins a trunk of their own after the tree: a BUFx24 at the centre of the pins, one between each pair
+and a BUFx16f beside each pin, all in the band's rows, and removes the builder's buffers that are left without a
+load. The pins then see the clock within 2 ps of each other at 217 to 219 ps, and in the closure pass at 210 to
+212 ps (placement parasitics, SS). Wider trunk buffers changed nothing: the wires set the delay.
+
+In the closure pass the top's own registers came within 10 ps of the partitions' 586 ps mean, and ``clk_reg`` was
+padded to the same target, which cut shift-mode hold buffers at FF from 1,246 to 165. Flat at SS after routing, the
+top's ``clk_1g`` registers lie at 503 to 602 ps, 1.8 ps over the 600 ps insertion target, and the skew across
+levels is 98.4 ps against 100.
