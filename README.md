@@ -41,13 +41,14 @@ a clean-checkout `make signoff`.
 | Top setup and hold, routed and extracted | 0 ps | 41 of 42 items pass; shift SS setup -267 ps on scan_en into u_port3 | closure pass |
 | Hold buffers, partition | | 1,884 (453 SS, 1,394 FF, 25 shift FF, 12 ECO); 3,829 before | runs/egress_port-clock.rst |
 | Hold buffers, top | | 4,660 (1,536 SS, 2,600 FF, 165 shift FF, 359 ECO); 5,571 before | closure pass |
-| Skew between clk_1g and a divided clock at crossings | at most 80 ps | 14 to 81 ps at SS (227 to 282 before); one crossing 1.3 ps over | clock-skew, closure pass |
+| Skew between clk_1g and a divided clock at crossings | at most 80 ps | 11 to 81.6 ps at SS (227 to 282 before); two crossings up to 1.6 ps over | clock-skew, closure pass |
 | Divided-clock insertion (flat) | 700 ps | 543 to 621 ps at SS (704 to 802 before) | clock-skew, closure pass |
 | clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | 601.8 ps and 98.4 ps at SS | clock-skew, closure pass |
 | Partition clock pins matched | within 20 ps | within 2 ps at placement (own trunk) | runs/banteng-cts.rst, closure pass |
 | Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 14.7%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
 | Hold ECO on the routed database | routes clean | 0 violations at both levels (12 and 359 cells) | runs/hold-eco.rst, closure pass |
-| SLVT share of cells | at most 32% | see utilization report | utilization, closure pass |
+| SLVT share of cells | at most 32% | 5.4% partition, 4.0% top (routed) | utilization, closure pass |
+| Partition utilization | 58% within 3 points | 58% placed, 61.2% routed | utilization, closure pass |
 | Idle over full-load standard-cell power | at most 15% | 10.3% at SS, 8.2% at TT and FF (46de99e netlists) | idle-power-ratio |
 | Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains pass on the final netlists | scan-shift, four-state, closure pass |
 
@@ -81,7 +82,7 @@ transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's fr
   fixed in 14eafa4. The tready_fresh term, which no run can catch, is proved redundant by `make formal-tready-fresh`.
 - Own checks on this pass's netlists: scan shift (8 of 8 and 4 of 4 chains) and four-state pass. Flat timing fails
   on the scan_en path into port 3 in shift mode (-780.5 ps) and on a scan input of port 2 (-87.5 ps), and clock skew
-  by 1.8 ps of insertion and 1.3 ps on one crossing; the figures are in signoff/pending.
+  by 1.8 ps of insertion and up to 1.6 ps on two crossings; the figures are in signoff/pending.
 - Antenna repair is not part of the flow: the kit has no antenna rules, and sign-off reports the check as not
   applicable at both levels.
 - Surviving mutants without a port-visible effect, with the evidence, are listed in runs/mutant-survivors.rst.
