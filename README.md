@@ -30,8 +30,8 @@ a clean-checkout `make signoff`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | bench `workload`, 14eafa4 |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run on the RTL, spread 0; 16 in 40 of 40 gate-level runs on the final netlists of 46de99e | bench; stamp-latency |
-| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 16.004 to 16.062 ns at SS, TT and FF, 23 to 36 ps across ports (46de99e netlists) | stamp-offset, doc/integration.rst |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run on the RTL, spread 0; 16 in all 636 stamps of 40 gate-level runs on both final netlists | bench; stamp-latency, closure pass |
+| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.873 to 15.893 ns at SS, 15.918 to 15.937 at TT, 15.945 to 15.963 at FF, 18 to 20 ps across ports | stamp-offset, closure pass |
 | Top-level testbench | passes | 12 of 12 runs pass, bridge_resets among them | `signoff --only bench`, 14eafa4 |
 | Mutants (banteng) | 26 of 30 and 14 of 20 caught | PASS, 28 of 30 and 18 of 20 | CI dry run, f4238d6 |
 | Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,510 (11,541 flops) at synthesis | closure pass |
