@@ -98,27 +98,28 @@ routed layout with extracted parasitics, midway between early and late arrival (
      - t, port 2
      - t, port 3
    * - SS
-     - 0.579 ns
-     - 16.062 ns
-     - 16.039 ns
-     - 16.042 ns
-     - 16.046 ns
+     - 0.565 ns
+     - 15.882 ns
+     - 15.893 ns
+     - 15.873 ns
+     - 15.876 ns
    * - TT
-     - 0.431 ns
-     - 16.048 ns
-     - 16.016 ns
-     - 16.027 ns
-     - 16.037 ns
+     - 0.417 ns
+     - 15.927 ns
+     - 15.937 ns
+     - 15.918 ns
+     - 15.922 ns
    * - FF
-     - 0.349 ns
-     - 16.040 ns
-     - 16.004 ns
-     - 16.019 ns
-     - 16.032 ns
+     - 0.337 ns
+     - 15.953 ns
+     - 15.963 ns
+     - 15.945 ns
+     - 15.948 ns
 
-The correction does not include the excess over 16 ns. It is added to the MAC's own latency in each port's
-``DEPART_OFFSET`` at its TT value (48 ps, or 3,152 in 2\ :sup:`-16` ns, for port 0), which leaves at most 22 ps
-between corners. Port 0 is the latest at every corner and port 1 the earliest.
+The correction does not include the difference from 16 ns, which is negative on this layout: the time-bus
+registers see edge E later than the ``txN_clk`` pins do. It is added to the MAC's own latency in each port's
+``DEPART_OFFSET`` at its TT value (-73 ps for port 0), which leaves at most 46 ps between corners.
+The figures come from the closure pass's netlists and parasitics.
 
 Software
 --------
