@@ -279,3 +279,69 @@ Runs
      - route clean; deck clean on 47 windows
      - 12,627 (instances)
      - egress_port-signoff.rst
+   * - partition clock tree study (tree stage only, banks-on-grid placement)
+     - 5a6cbd0
+     - egress_port
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - egress_port-clock.rst
+   * - rtl check on the renamed synthesis (scratch)
+     - 91fa2af
+     - egress_port
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,021 (synthesis)
+     - egress_port-rtl.rst
+   * - three top floorplans within 95,000 um2 (scratch)
+     - f4238d6
+     - banteng
+     - global route
+     - -504.7 (A, placed)
+     - -521.3
+     - -8.6
+     - 93,370 (A, best)
+     - not run
+     - die 94,928
+     - banteng-outline.rst
+   * - hold ECO on the clean-checkout databases (scratch)
+     - 5bd25bc
+     - banteng
+     - sign-off timing
+     - +4.8 (SS)
+     - 0
+     - +1.3 (shift FF)
+     - 
+     - 0 (route)
+     - 
+     - hold-eco.rst
+   * - closure pass
+     - 6ed636f
+     - egress_port
+     - sign-off
+     - +9.4 (SS, before ECO)
+     - 0
+     - PASS
+     - 0
+     - 0 (route); drc pass
+     - die 21,141
+     - closure-pass.rst
+   * - closure pass
+     - 6ed636f
+     - banteng
+     - sign-off
+     - -267 (shift SS, scan_en)
+     - -267
+     - PASS
+     - 0
+     - 0 (route)
+     - die 117,756
+     - closure-pass.rst
