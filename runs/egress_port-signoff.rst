@@ -192,3 +192,70 @@ Routing and lvs now pass. Slew passes. What stays open: setup -1.7 ps at SS on o
 read address into ``tx_tdata[16]``), hold -1.6 ps at SS, -1.1 ps at TT and -6.1 ps at FF on one scan input each,
 ``rst_n`` and ``scan_in[2]`` without a buffer, rtl as before, and the record. With the pending list of commit
 8b1c8d2 the same findings give SIGNOFF OPEN.
+
+Closure pass
+------------
+
+The closure pass (runs/closure-pass.rst) ran ``signoff run signoff/egress_port.toml -j 6 --record`` on the finished
+partition. It took 22 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 41 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        7 of 7 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  grid         7 of 7 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 94 s
+   PASS  crossings    5 of 5 items passed, 122 s
+   PASS  lvs          7 of 7 items passed, 276 s
+   PASS  rtl          6 of 6 items passed, 370 s
+   PASS  equiv        6 of 6 items passed, 374 s
+   PASS  macros       7 of 7 items passed, 443 s
+   FAIL  electrical   7 of 13 items passed, 569 s
+           fail slew/func/SS: 21 pins over; worst _084318_/A2 0.3267 ns (at most 0.32), _084317_/B 0.3266 ns (at most 0.32)
+           fail slew/func/TT: 12 pins over; worst _084318_/A2 0.3248 ns (at most 0.32), _084317_/B 0.3248 ns (at most 0.32)
+           fail slew/func/FF: 33 pins over; worst _084318_/A2 0.3375 ns (at most 0.32), _084317_/B 0.3374 ns (at most 0.32)
+           fail slew/shift/SS: 21 pins over; worst _084318_/A2 0.3267 ns (at most 0.32), _084317_/B 0.3266 ns (at most 0.32)
+           fail slew/shift/TT: 12 pins over; worst _084318_/A2 0.3248 ns (at most 0.32), _084317_/B 0.3248 ns (at most 0.32)
+           fail slew/shift/FF: 33 pins over; worst _084318_/A2 0.3375 ns (at most 0.32), _084317_/B 0.3374 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed, 574 s
+           fail SS: 32 of 76982 loaded nets have no or partial parasitics (unrouted or open?): cfg_rdata[7], cfg_rdata[10], cfg_rdata[17], cfg_rdata[30], cfg_rdata[29] and 27 more
+           fail TT: 32 of 76982 loaded nets have no or partial parasitics (unrouted or open?): cfg_rdata[7], cfg_rdata[10], cfg_rdata[17], cfg_rdata[30], cfg_rdata[29] and 27 more
+           fail FF: 32 of 76982 loaded nets have no or partial parasitics (unrouted or open?): cfg_rdata[7], cfg_rdata[10], cfg_rdata[17], cfg_rdata[30], cfg_rdata[29] and 27 more
+   PASS  slack        48 of 48 items passed, 576 s
+   PASS  corners      11 of 11 items passed, 576 s
+   PASS  exceptions   3 of 3 items passed, 1000 s
+   PASS  routing      6 of 6 items passed, 1001 s
+   PASS  constrained  19 of 19 items passed, 1002 s
+   FAIL  clocks       9 of 13 items passed, 1002 s
+           fail tree/func: clk_1g: drives 2 registers with no tree between
+           fail slew/func/TT: 61.673 ps (at most 60), u_divider.clock_count[0]/CLK; 2 of 11543 pins over
+           fail tree/shift: clk_1g: drives 2 registers with no tree between
+           fail slew/shift/TT: 61.673 ps (at most 60), u_divider.clock_count[0]/CLK; 2 of 11543 pins over
+   PASS  sdc          20 of 20 items passed, 1002 s
+   ERROR power        0 of 1 items passed, 1100 s
+           error run: the parasitics do not fit the layout (pin cfg_rdata[29]:8 not found); see /var/cache/banteng-build/signoff/egress_port/power/power.log
+   ERROR ir           0 of 1 items passed, 1100 s
+           error run: the parasitics do not fit the layout (pin cfg_rdata[29]:8 not found); see /var/cache/banteng-build/signoff/egress_port/power/power.log
+   PASS  gatesim      8 of 8 items passed, 1112 s
+   PASS  drc          3 of 3 items passed, 1256 s
+   PASS  mutants      2 of 2 items passed, 1313 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL egress_port (not signed off): 23 passed; failed: power, ir, parasitics, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition's power, ir and parasitics checks stopped on 32 output nets: the register that drives
+``cfg_rdata[7]`` was named ``cfg_rdata[7]`` by the synthesis that keeps register names, so the net's parasitic
+nodes (``cfg_rdata[7]:12``) read as the register's pins. Finish now renames such a register (``cfg_rdata[7]_q``).
+A second run on the same ECO database, finished with that step in a scratch checkout, gave:
+
+.. code-block:: text
+
