@@ -98,3 +98,68 @@ extracted parasitics.
    * - ir-sum
      - The step failed: ``signoff`` now gives the check's figures as records, and the script read only numbers.
        Fixed, and repeated on the same reports: 0.378% + 0.238% = 0.616%, PASS against 3%.
+
+Closure pass
+------------
+
+The closure pass (runs/closure-pass.rst) ran ``signoff run signoff/banteng.toml -j 6 --record`` on the finished top,
+beside the partition's first run. It took 56 minutes, 51 of them in drc.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  grid         7 of 7 items passed, 122 s
+   FAIL  crossings    8 of 11 items passed, 176 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_register_unit.u_reg_block.irq_status[0] (clk_reg) to scan_out[35] (clk_1g). Mend the design, or list them (drafts in /var/cache/banteng-build/signoff/banteng/crossings/unlisted.toml)
+           fail unlisted/shift: 1 crossings with no [[crossing]] entry: u_register_unit.u_reg_block.irq_status[0] (clk_reg) to scan_out[35] (clk_1g). Mend the design, or list them (drafts in /var/cache/banteng-build/signoff/banteng/crossings/unlisted.toml)
+           fail other/u_register_unit.u_reg_block.bridge_addr[2]: u_register_unit.u_reg_block.bridge_addr[2], scan_out: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous counts once from names it)
+   PASS  parasitics   3 of 3 items passed, 231 s
+   PASS  rtl          6 of 6 items passed, 234 s
+   FAIL  electrical   6 of 13 items passed, 235 s
+           fail slew/func/SS: 93 pins over; worst clkbuf_leaf_31_clk_reg_regs/A 0.5961 ns (at most 0.32), clkbuf_leaf_39_clk_reg_regs/A 0.5957 ns (at most 0.32)
+           fail slew/func/TT: 44 pins over; worst clkbuf_leaf_31_clk_reg_regs/A 0.597 ns (at most 0.32), clkbuf_leaf_39_clk_reg_regs/A 0.5966 ns (at most 0.32)
+           fail slew/func/FF: 48 pins over; worst clkbuf_leaf_31_clk_reg_regs/A 0.6113 ns (at most 0.32), clkbuf_leaf_39_clk_reg_regs/A 0.6109 ns (at most 0.32)
+           fail slew/shift/SS: 93 pins over; worst clkbuf_leaf_31_clk_reg_regs/A 0.5961 ns (at most 0.32), clkbuf_leaf_39_clk_reg_regs/A 0.5957 ns (at most 0.32)
+           fail slew/shift/TT: 44 pins over; worst clkbuf_leaf_31_clk_reg_regs/A 0.597 ns (at most 0.32), clkbuf_leaf_39_clk_reg_regs/A 0.5966 ns (at most 0.32)
+           fail slew/shift/FF: 48 pins over; worst clkbuf_leaf_31_clk_reg_regs/A 0.6113 ns (at most 0.32), clkbuf_leaf_39_clk_reg_regs/A 0.6109 ns (at most 0.32)
+           fail port_buffers: 302 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 297 more
+   PASS  bench        16 of 16 items passed, 235 s
+   FAIL  slack        41 of 42 items passed, 235 s
+           fail setup/shift/SS: -0.26716 ns (at least 0), scan_en to u_port3/scan_en; 1 of 13743 endpoints miss, by 0.2672 ns in all
+   PASS  corners      11 of 11 items passed, 246 s
+   FAIL  clocks       14 of 16 items passed, 510 s
+           fail slew/func/TT: 104.34 ps (at most 60), u_fabric_ingress.beat_user[18]/CLK; 4 of 4019 pins over
+           fail slew/shift/TT: 104.34 ps (at most 60), u_fabric_ingress.beat_user[18]/CLK; 4 of 4019 pins over
+   PASS  constrained  19 of 19 items passed, 510 s
+   PASS  exceptions   3 of 3 items passed, 511 s
+   PASS  power        4 of 4 items passed, 512 s
+   PASS  sdc          21 of 21 items passed, 512 s
+   PASS  coverage     3 of 3 items passed, 513 s
+   PASS  macros       15 of 15 items passed, 515 s
+   PASS  routing      6 of 6 items passed, 522 s
+   PASS  gatesim      24 of 24 items passed, 571 s
+   PASS  ir           2 of 2 items passed, 641 s
+   PASS  lvs          7 of 7 items passed, 812 s
+   PASS  mutants      2 of 2 items passed, 1491 s
+   PASS  drc          3 of 3 items passed, 3071 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail egress_port: no run of its own has judged this GDS; see 'signoff help levels' [open: egress_port's whole run on the same layout runs beside this one and has not passed when this one starts]
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 1.1776e+05 (at most 95000) [open: die_area_um2 117,756 against at most 95,000: three floorplans within 94,928 um2 at 2:1 (52.0 to 53.3%) overflowed global route by 93,370 at best, since the 9.18 um band above the partitions carries every east-west net (runs/banteng-outline.rst)]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL banteng (not signed off): 23 passed; failed: crossings, slack, clocks, electrical; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold passes at every corner in both modes (+3.3 ps the least), where the clean-checkout run missed by up to
+38.6 ps. Static IR drop is 0.558% at the top and 0.26% in the partition, 0.82% together against 3%. The failures and
+their causes are in signoff/pending: the scan enable's band route into port 3 in shift mode, the ``clk_reg`` tree's
+net into the memory column, clock-pin slew on four registers at TT, and a scan-output crossing whose chain end
+moved with the placement.

@@ -259,3 +259,48 @@ A second run on the same ECO database, finished with that step in a scratch chec
 
 .. code-block:: text
 
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  bench        7 of 7 items passed, 71 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 127 s
+   PASS  grid         7 of 7 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 141 s
+   PASS  crossings    5 of 5 items passed, 144 s
+   PASS  lvs          7 of 7 items passed, 288 s
+   PASS  equiv        6 of 6 items passed, 523 s
+   PASS  macros       7 of 7 items passed, 576 s
+   FAIL  electrical   7 of 13 items passed, 726 s
+           fail slew/func/SS: 21 pins over; worst _084318_/A2 0.3267 ns (at most 0.32), _084317_/B 0.3266 ns (at most 0.32)
+           fail slew/func/TT: 12 pins over; worst _084318_/A2 0.3248 ns (at most 0.32), _084317_/B 0.3248 ns (at most 0.32)
+           fail slew/func/FF: 33 pins over; worst _084318_/A2 0.3375 ns (at most 0.32), _084317_/B 0.3374 ns (at most 0.32)
+           fail slew/shift/SS: 21 pins over; worst _084318_/A2 0.3267 ns (at most 0.32), _084317_/B 0.3266 ns (at most 0.32)
+           fail slew/shift/TT: 12 pins over; worst _084318_/A2 0.3248 ns (at most 0.32), _084317_/B 0.3248 ns (at most 0.32)
+           fail slew/shift/FF: 33 pins over; worst _084318_/A2 0.3375 ns (at most 0.32), _084317_/B 0.3374 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 735 s
+   PASS  corners      11 of 11 items passed, 737 s
+   PASS  slack        48 of 48 items passed, 738 s
+   PASS  rtl          6 of 6 items passed, 743 s
+   PASS  power        3 of 3 items passed, 782 s
+   PASS  gatesim      8 of 8 items passed, 812 s
+   PASS  exceptions   3 of 3 items passed, 1170 s
+   PASS  constrained  19 of 19 items passed, 1171 s
+   FAIL  clocks       9 of 13 items passed, 1172 s
+           fail tree/func: clk_1g: drives 2 registers with no tree between
+           fail slew/func/TT: 61.673 ps (at most 60), u_divider.clock_count[0]/CLK; 2 of 11543 pins over
+           fail tree/shift: clk_1g: drives 2 registers with no tree between
+           fail slew/shift/TT: 61.673 ps (at most 60), u_divider.clock_count[0]/CLK; 2 of 11543 pins over
+   PASS  sdc          20 of 20 items passed, 1172 s
+   PASS  drc          3 of 3 items passed, 1239 s
+   PASS  ir           2 of 2 items passed, 1304 s
+   PASS  routing      6 of 6 items passed, 1362 s
+   PASS  mutants      2 of 2 items passed, 1431 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL egress_port (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
