@@ -37,8 +37,11 @@ a clean-checkout `make signoff`.
 | Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,510 (11,541 flops) at synthesis | closure pass |
 | Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | closure pass |
 | Partition rtl match | every register proved | 11,542 of 11,542 registers proved (3,073 unmatched before) | closure pass; runs/egress_port-rtl.rst |
-| Partition setup and hold, routed and extracted | 0 ps | PASS, 48 of 48 slack items | closure pass |
-| Top setup and hold, routed and extracted | 0 ps | 41 of 42 items pass; shift SS setup -267 ps on scan_en into u_port3 | closure pass |
+| Partition whole sign-off run | SIGNOFF PASS | FAIL, 26 checks pass; failed: clocks (divider registers with no tree between), electrical (slew on 21 pins) | runs/egress_port-signoff.rst, closure pass |
+| Top whole sign-off run | SIGNOFF PASS | FAIL, 23 checks pass; failed: crossings, slack, clocks, electrical; open: levels, goals | runs/banteng-signoff.rst, closure pass |
+| Partition setup and hold, routed and extracted | 0 ps | PASS, 48 of 48 slack items (setup +10.0 ps, hold +4.8 ps) | closure pass |
+| Top setup and hold, routed and extracted | 0 ps | 41 of 42 items pass, hold +3.3 ps at worst; shift SS setup -267 ps on scan_en into u_port3 | closure pass |
+| IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.26%, 0.558%, 0.82% | closure pass |
 | Hold buffers, partition | | 1,884 (453 SS, 1,394 FF, 25 shift FF, 12 ECO); 3,829 before | runs/egress_port-clock.rst |
 | Hold buffers, top | | 4,660 (1,536 SS, 2,600 FF, 165 shift FF, 359 ECO); 5,571 before | closure pass |
 | Skew between clk_1g and a divided clock at crossings | at most 80 ps | 11 to 81.6 ps at SS (227 to 282 before); two crossings up to 1.6 ps over | clock-skew, closure pass |
@@ -62,12 +65,12 @@ transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's fr
   with no violation, hold repaired on the routed databases by the ECO stage, and put through whole sign-off runs.
   It ran in the repository's build folder with a few steps done by hand, which the record lists; a clean-checkout
   `make signoff` of this flow has not run yet.
-- Partition: its whole run passes 23 checks, among them rtl (every register proved), equiv, lvs, drc, routing,
-  slack (48 of 48), crossings, gatesim and mutants, and its outline goal (21,141 um2). It fails clocks, since the
-  divider's clock registers sit on the clk_1g pin's net with no tree between, and slew on 21 pins at SS after the
-  ECO's full reroute. Its power, ir and parasitics checks stopped on a register that shared its name with the
-  output bit it drives; finish now renames it, and a second run on the renamed database is recorded in
-  runs/egress_port-signoff.rst.
+- Partition: its whole run passes 26 checks, among them rtl (every register proved), equiv, lvs, drc, routing,
+  slack (48 of 48), ir, power, crossings, gatesim and mutants, and its outline goal (21,141 um2). It fails clocks,
+  since the divider's clock registers sit on the clk_1g pin's net with no tree between, and slew on 21 pins at SS
+  after the ECO's full reroute. A first run had stopped in power, ir and parasitics on a register that shared its
+  name with the output bit it drives; finish now renames it, and the figures are from the second run
+  (runs/egress_port-signoff.rst).
 - Top: its whole run fails slack on one path (scan_en into port 3 in shift mode, -267 ps), slew on the clk_reg
   tree's net into the memory column (0.596 ns), clock-pin slew on 4 pins at TT, a scan-output crossing whose
   listed chain end moved, its outline goal and the partition's verdict. Hold now passes in both modes at every
