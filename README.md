@@ -52,7 +52,7 @@ a clean-checkout `make signoff`.
 | Hold ECO on the routed database | routes clean | 0 violations at both levels (12 and 359 cells) | runs/hold-eco.rst, closure pass |
 | SLVT share of cells | at most 32% | 5.4% partition, 4.0% top (routed) | utilization, closure pass |
 | Partition utilization | 58% within 3 points | 58% placed, 61.2% routed | utilization, closure pass |
-| Idle over full-load standard-cell power | at most 15% | 10.3% at SS, 8.2% at TT and FF (46de99e netlists) | idle-power-ratio |
+| Idle over full-load standard-cell power | at most 15% | 10.6% at SS (12.6 over 119.0 mW); the script fails its run since the partition's first parasitics leave 128 drivers unannotated; 10.3% at SS and 8.2% at TT and FF on the 46de99e netlists | idle-power-ratio, closure pass |
 | Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains pass on the final netlists | scan-shift, four-state, closure pass |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. The largest parts of the partition are the
