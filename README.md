@@ -94,7 +94,7 @@ transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's fr
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (33 minutes on a clean checkout at f4238d6, on a busy machine): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
+| `make ci` | The test command (33 minutes on a clean checkout at f4238d6 and 46 at 835699e, each on a busy machine): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
 | `make bench` | Builds the top-level testbench with Verilator and runs its twelve cases |
 | `make formal-tready-fresh`, `formal-tready-fresh-fails` | Proves with SymbiYosys that the transmit start's tready_fresh term is redundant while resets come only at the start, and that the proof fails with the settle count removed |
 | `make model-check` | Checks the reference model against the published test vectors |
