@@ -5,7 +5,8 @@
 # path took hold buffers. A chain of clock buffers between the clk_1g pin and the clk_1g tree, with the
 # divider's registers and the muxes' test inputs left ahead of it, brings the mean clk_1g register to the mean
 # clk_500 register. In shift mode the clock muxes pass clk_1g and the divider's delay drops out, so each mux's
-# test input gets a chain of the same buffers for that delay.
+# test input gets a chain of the same buffers for that delay. The divider's own clock buffer (clkbuf_divider)
+# stays ahead of the chain.
 
 proc balance_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -66,7 +67,7 @@ if {$entry_count > 0} {
   set root_net [[$block findBTerm clk_1g] getNet]
   set sinks {}
   foreach iterm [$root_net getITerms] {
-    if {![string match *u_divider.* [[$iterm getInst] getName]]} {
+    if {![string match *u_divider.* [[$iterm getInst] getName]] && [[$iterm getInst] getName] ne "clkbuf_divider"} {
       lappend sinks $iterm
     }
   }
@@ -87,7 +88,9 @@ foreach mux [$block getInsts] {
   set count [expr {int(round($lag / $buffer_delay))}]
   if {$count > 0} {
     set name [string map {u_divider.u_mux_ clkpad_test_ .u_mux ""} [$mux getName]]
-    balance_chain [$test_input getNet] [list $test_input] $count $name [$mux getLocation]
+    # at the clock entry with the divider's buffer, since the mux may be legalised away from it
+    set box [[lindex [[$block findBTerm clk_1g] getBPins] 0] getBBox]
+    balance_chain [$test_input getNet] [list $test_input] $count $name [list [$box xMax] [expr {[$box yMin] - 3000}]]
   }
   utl::info FLW 145 [format "%s: %d clock buffers on the test input for the divider's %.1f ps" [$mux getName] $count $lag]
 }
