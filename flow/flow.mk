@@ -155,8 +155,8 @@ handoff:
 	$(MAKE) PARTITION_SOURCE=final handoff-egress_port
 	$(MAKE) PARTITION_SOURCE=final handoff-banteng
 
-# Hold repair on the routed database, one corner and mode a session as sign-off times them, with the slow corner's
-# setup last. Each session routes its new nets globally only, and the detailed router runs once at the end.
+# Slew and hold repair on the routed database, one corner and mode a session as sign-off times them, with the slow
+# corner's setup last. Each session routes its new nets globally only, and the detailed router runs once at the end.
 eco-%: $(BUILD_ROOT)/%/eco.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/eco.odb
 
@@ -165,12 +165,12 @@ eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STE
 	|| (grep -E 'ERROR|FLW' $(BUILD_ROOT)/$(1)/$(3).log; exit 1)
 
 $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/eco.tcl
-	$(call eco_step,$*,routed,eco_slow,func,SS,hold)
-	$(call eco_step,$*,eco_slow,eco_fast,func,FF,hold)
+	$(call eco_step,$*,routed,eco_slow,func,SS,design hold)
+	$(call eco_step,$*,eco_slow,eco_fast,func,FF,design hold)
 	$(call eco_step,$*,eco_fast,eco_shift,shift,FF,hold)
 	$(call eco_step,$*,eco_shift,eco_shift_slow,shift,SS,hold)
 	$(call eco_step,$*,eco_shift_slow,eco_typical,func,TT,hold)
 	$(call eco_step,$*,eco_typical,eco_shift_typical,shift,TT,hold)
-	$(call eco_step,$*,eco_shift_typical,eco_last,func,SS,setup hold)
+	$(call eco_step,$*,eco_shift_typical,eco_last,func,SS,design setup hold)
 	$(call eco_step,$*,eco_last,eco,,SS,route)
 	grep FLW-0073 $(@D)/eco.log

@@ -98,12 +98,15 @@ report_clock_slack $build_dir/$stage.before.rpt
 set cells [cell_states]
 set pins [net_pins]
 
-# Margins in ps: both keep a little for the routing of new nets, and of every net once the router starts afresh
-# (a margin of 0 left the top at -5.8 ps).
+# Slew and capacitance on the extracted routes: the first route had sized nets on global-route parasitics,
+# and 21 pins of the partition ended over the slew limit at SS (33 at FF) after the reroute. The margin is in
+# percent of the limit. Timing margins in ps: both keep a little for the routing of new nets, and of every net
+# once the router starts afresh (a margin of 0 left the top at -5.8 ps).
 set start [clock seconds]
 global_route -start_incremental
 foreach step $::env(STEPS) {
   switch $step {
+    design { repair_design_unheld $mode -slew_margin 15 -cap_margin 10 }
     hold { repair_timing -hold -hold_margin 5 }
     setup { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap }
   }
