@@ -22,6 +22,7 @@ repair_design_unheld func -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 global_route -start_incremental
 buffer_bare_inputs BUFx4_ASAP7_75t_R
+buffer_bare_outputs BUFx4_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute_incremental_congestion.rpt
 check_placement
