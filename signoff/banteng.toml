@@ -110,6 +110,6 @@ reason = "each partition releases the raw core reset through its own two-flop sy
 
 [[crossing]]
 scheme = "other"
-from = ["u_register_unit.u_reg_block.irq_status[0]"]
+from = ["u_register_unit.*"]
 to = ["scan_out"]
-reason = "the last register of a scan chain drives its scan output, which carries no functional data; chains are stitched by location, so this name follows the placement"
+reason = "the last register of the clk_reg scan chain drives its scan output, which carries no functional data and is timed against clk_1g; chains are stitched by location, so the register is named by its unit, which holds every clk_reg register"
