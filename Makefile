@@ -110,13 +110,19 @@ picture-final-egress_port: $(BUILD_ROOT)/egress_port/final.def
 picture-final-banteng: $(BUILD_ROOT)/banteng/final.def $(BUILD_ROOT)/egress_port/egress_port.lef
 	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $< doc/images/banteng_final.png $(abspath $(BUILD_ROOT)/egress_port/egress_port.lef)
 
-# sign-off: both levels to GDS, the signoff command on each, then the project's own checks on the final netlists
-signoff-egress_port: $(BUILD_ROOT)/egress_port/final.gds
-	signoff run signoff/egress_port.toml -j 4
+# sign-off: both levels to GDS, the signoff command on each, then the project's own checks on the final netlists.
+# The partition is built first, with the top's synthesis beside it; the partition's sign-off run then goes on
+# beside the top's layout. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv. Thread counts are
+# fixed, since a run repeats exactly only at the same count: THREADS for the partition, TOP_THREADS for the top.
+TOP_THREADS ?= 10
+SIGNOFF_ARGS ?=
 
-signoff-banteng:
-	$(MAKE) PARTITION_SOURCE=final $(BUILD_ROOT)/banteng/final.gds
-	signoff run signoff/banteng.toml -j 4
+signoff-egress_port: $(BUILD_ROOT)/egress_port/final.gds
+	signoff run signoff/egress_port.toml -j 4 $(SIGNOFF_ARGS)
+
+signoff-banteng: $(BUILD_ROOT)/egress_port/final.gds $(BUILD_ROOT)/banteng/synth.v
+	$(MAKE) PARTITION_SOURCE=final THREADS=$(TOP_THREADS) $(BUILD_ROOT)/banteng/final.gds
+	signoff run signoff/banteng.toml -j 8 $(SIGNOFF_ARGS)
 
 FINAL = $(BUILD_ROOT)/$(1)/final.v
 
@@ -130,6 +136,9 @@ own-checks:
 	exit $$status
 
 signoff:
-	$(MAKE) -k signoff-egress_port signoff-banteng own-checks signoff-reports
+	status=0; \
+	$(MAKE) -k -j 3 signoff-egress_port signoff-banteng || status=1; \
+	$(MAKE) -k own-checks signoff-reports || status=1; \
+	exit $$status
 
 .PHONY: signoff signoff-egress_port signoff-banteng own-checks handoff
