@@ -15,6 +15,7 @@ VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lin
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/signoff_reports.mk
+include flow/handoff.mk
 
 .PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top ci-formal clean
 

@@ -1,0 +1,184 @@
+Hand-off views read back
+========================
+
+The hand-off views of the closure pass were written from its finished databases and read back the way chip
+integration will read them. ``make handoff-final`` writes the views with the rules of ``make handoff`` but takes
+each level's ``final.gds`` and the partition's Liberty views as they stand, so no stage is rebuilt.
+``make handoff-check`` then reads them back at SS, TT and FF, and ``make handoff-check-fails`` shows that the
+check rejects a broken model and a broken abstract. All three ran at 4 threads on a build folder that held only
+the closure pass's ``final.odb`` and ``final.gds`` of both levels and the partition's ``egress_port.lef`` and
+Liberty views. The flat design came from the closure pass's sign-off runs, whose folders were passed in
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_PARASITICS``, ``FLAT_PARTITION_NETLIST`` and ``FLAT_PARTITION_PARASITICS``.
+
+What is checked
+---------------
+
+OpenROAD reads the kit's technology, cell and memory LEFs and both abstracts, and every warning or error of the
+reader fails the check. Each abstract's signal pins must match its netlist's ports by name and direction, bit for
+bit, and the top's netlist must link against the kit and four ``egress_port`` abstracts.
+
+OpenSTA reads the top's model of each corner as the only cell of a wrapper netlist with the top's ports. Every
+warning of the Liberty reader fails the check, and the model's pins must match the netlist's ports. The functional
+constraints are restated with every external delay at zero, since the SDC counts its budgets from the mean clock
+arrival at the registers, which a model does not have. Clocks, transmit multicycles, case analysis, loads and
+derates are those of ``constraints/banteng.func.sdc``, and the inputs are driven ideally, as the model is written.
+The same constraints are applied to the flat design, both netlists linked with each level's parasitics and each
+partition's divided clocks, and each port is timed in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figures
+     - Counted from
+   * - Input
+     - setup and hold time
+     - the clock at its own port (transmit ports: the forwarded clock)
+   * - Output
+     - latest and earliest clock-to-output
+     - the same
+
+A figure passes when the model lies within 10 ps or 3% of the flat figure, whichever is larger. These are the
+specification's hold uncertainty and its setup uncertainty as a share of the period, the margin that the top's
+constraints already hold for clock effects that its own timing does not see. A port that is timed on one side only,
+an unread line, a missing view or no port compared fails the check.
+
+Faults found in the hand-off script
+-----------------------------------
+
+The first read-back of the views that flow/lib/handoff.tcl wrote at SS gave::
+
+    MISS 8 warnings reading banteng.SS.lib, first Warning 1212: banteng.SS.lib line 480, timing group from output port.
+    MISS 1438 of 1494 port figures differ from flat by more than the tolerance
+
+Three faults in the script caused most of it, and all three were fixed there.
+
+The timing model had no wires. ``extract_parasitics`` leaves the timer without parasitics until a SPEF is read,
+as ``finish.tcl`` already notes, and the script wrote the SPEF without reading it back. The script now reads it
+before ``write_timing_model``.
+
+The forwarded clocks ``tx0_clk`` to ``tx3_clk`` are generated clocks on the top's own ports, and
+``write_timing_model`` related their arcs to the port itself. OpenSTA drops such arcs (the 8 warnings above), so
+the model's forwarded clocks had no latency at all. Each pin's arcs are now related to ``clk_1g`` and combined into
+one combinational clock arc by the same procedure as the partition's ``tx_clk``.
+
+``set_drive 0`` does not remove the SDC's driving cell, so the BUFx4 on ``clk_1g`` was counted into every arc. It
+put 27 ps on the clock port and 11 ps more on the first buffer of each tree. The script now reads the functional
+SDC without its ``set_driving_cell`` line.
+
+.. list-table:: Port figures at SS, model minus flat (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Script as it was
+     - Script fixed
+   * - Fabric, time, register (336 inputs)
+     - setup, worst
+     - -305.2
+     - -72.9
+   * - 
+     - hold, worst
+     - -254.0
+     - -51.3
+   * - Fabric, register (40 outputs)
+     - clock-to-output, worst
+     - -698.6
+     - -49.5 (2 over)
+   * - Transmit (296 outputs)
+     - clock-to-output, worst
+     - 240.9
+     - -171.3
+   * - Scan (36 in, 36 out)
+     - any, worst
+     - -772.6
+     - -303.4
+   * - All
+     - figures over tolerance
+     - 1438 of 1494
+     - 1356 of 1494
+
+Results
+-------
+
+The check fails at every corner. The abstracts pass::
+
+    egress_port  abstract  311 signal pins, 2 supply pins; netlist  311 ports;  311 match
+    banteng      abstract  758 signal pins, 2 supply pins; netlist  758 ports;  758 match
+    banteng netlist linked with 4 egress_port abstracts
+    ABSTRACT PASS
+
+.. list-table:: Worst difference of model from flat by corner (ps)
+   :header-rows: 1
+
+   * - Ports and figure
+     - SS
+     - TT
+     - FF
+   * - Fabric, time, register inputs: setup
+     - -72.9
+     - -56.3
+     - -47.0
+   * - Fabric, time, register inputs: hold
+     - -51.3
+     - -41.0
+     - -34.2
+   * - Fabric, register outputs: clock-to-output
+     - -49.5
+     - -52.4
+     - -53.8
+   * - Transmit outputs: clock-to-output
+     - -171.3
+     - -104.6
+     - -68.2
+   * - Transmit ``tready``: setup
+     - -184.7
+     - -133.2
+     - -106.5
+   * - Transmit ``tready``: hold
+     - 156.8
+     - 111.1
+     - 81.7
+   * - Scan ports
+     - -303.4
+     - -275.8
+     - -261.1
+   * - Figures over tolerance
+     - 1356 of 1494
+     - 1293 of 1494
+     - 1227 of 1494
+
+The remaining differences have three causes, none of them in the hand-off script.
+
+``write_timing_model`` leaves out ``set_timing_derate``. Two models written in one session with the SDC's derates
+and with derates of 1.0 came out identical. The delay arcs take the derates again when the model is read, but a
+setup or hold value cannot, since it mixes a data delay and a clock delay. Every setup and hold value of the model
+therefore lacks the 5% on-chip variation, and is optimistic by 5% of the data and clock delays together. At SS that
+is 31 to 43 ps on the fabric and time inputs, and 73 ps on ``reg_req`` and ``core_rst_n``. The clock-to-output of
+``reg_ack`` and ``reg_err`` is also short of flat by 50 and 32 ps at SS, which was not traced further.
+
+The partition's views, which the top was built and signed off with and which the top's model contains, were
+written the same way without parasitics (flow/lib/timing_view.tcl). Their ``tx_clk`` arc gives 138 ps at SS, and
+233 ps with the partition's SPEF read before ``write_timing_model``. A partition view written that way by hand,
+with the top's model written from it, brought the transmit outputs' earliest clock-to-output within 10.5 ps of flat
+(9 of 296 over) and ``tready`` within 9 ps for hold and 44 ps for setup. The latest clock-to-output then lay up to
+44 ps above flat. That matches the reconvergence pessimism that flat timing removes on the common clock path of
+the data and the forwarded clock, which the model's separate arcs cannot share.
+
+The scan ports reach the partitions over long top-level wires, and the partition's view holds its setup and hold
+values as scalars for an ideal input slope. In the flat design ``scan_in[19]`` spends 712 ps in
+``u_port2/port_buffer_scan_in_3`` alone, which no scalar check can follow.
+
+What is not checked
+-------------------
+
+The shift mode is not checked, since the models are written from the functional mode only. The partition's own
+Liberty views are not compared with its flat netlist here, only read as part of the top's model. The GDS files
+are not read back, and the SPEF files are used only through the flat design, which reads the sign-off runs'
+copies. Resets are compared for their release only, as the SDC false-paths their hold. ``test_mode`` and
+``scan_en`` are held and not timed.
+
+``make handoff-check-fails`` scaled the slow model's ``fab_tready`` delay tables by 1.1 and renamed ``reg_irq`` in
+the top's abstract. The first gave ``fab_tready output_max 824.1 754.8 69.4 22.6 MISS`` and the second
+``MISS banteng: netlist port reg_irq has no abstract pin``, and both ended in ``HANDOFF-CHECK FAIL``. Since the
+check fails on the closure pass's views as well, the arc case shows its detection only in the ``fab_tready`` line.
