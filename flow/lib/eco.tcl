@@ -102,13 +102,24 @@ set pins [net_pins]
 # and 21 pins of the partition ended over the slew limit at SS (33 at FF) after the reroute. The margin is in
 # percent of the limit. Timing margins in ps: both keep a little for the routing of new nets, and of every net
 # once the router starts afresh (a margin of 0 left the top at -5.8 ps).
+# The port buffers are dont_touch against repair's buffer removal, which these sessions skip. Hold repair
+# failed on them all the same (RSZ-3009 at tx_tready, whose only load was the held buffer), so they are freed
+# for the session and held again after it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held [$inst getName]
+  }
+}
+
 set start [clock seconds]
 global_route -start_incremental
 foreach step $::env(STEPS) {
   switch $step {
     design { repair_design_unheld $mode -slew_margin 15 -cap_margin 10 }
     hold { repair_timing -hold -hold_margin 5 }
-    setup { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap }
+    setup { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
   }
 }
 
@@ -165,4 +176,11 @@ total eco_nets [dict size $touched]
 
 report_clock_slack $build_dir/$stage.rpt
 global_connect
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 74 "$stage removed the port buffer $name"
+  }
+  $inst setDoNotTouch 1
+}
 write_db $build_dir/$stage.odb
