@@ -34,6 +34,9 @@ def describe(source):
     return f'{source[0]} {source[1]}'
 
 
+report_renamed = []
+
+
 def trace_chain(number, rows, module, cells, connectivity, first_port, report):
     misses = []
     last = rows[-1]
@@ -53,6 +56,12 @@ def trace_chain(number, rows, module, cells, connectivity, first_port, report):
     for row in rows[:-1]:
         name = row['instance'].replace('\\', '')
         instance = module.instances.get(name)
+        # the finish stage renames a register that shares its name with an output bit to NAME_q
+        if instance is None and re.sub(r'\[\d+\]$', '', name) in module.directions:
+            instance = module.instances.get(name + '_q')
+            if instance is not None:
+                report_renamed.append(f'chain {number} position {row["position"]}: {name} is {name}_q')
+                name = name + '_q'
         if instance is None:
             misses.append(f'MISS chain {number} position {row["position"]}: {name} is not in the netlist')
             continue
@@ -253,6 +262,8 @@ def main():
     write_bench(out / 'scan_shift_tb.sv', module, expectations, args.clock)
 
     report.append(f'cells without a Liberty function: {" ".join(own_models)}')
+    report.append(f'registers renamed at finish: {len(report_renamed)}')
+    report += report_renamed
     report += misses
     if misses:
         report.append(f'CHAIN TRACE FAIL: {len(misses)} problems')
