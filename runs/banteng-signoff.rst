@@ -163,3 +163,97 @@ Hold passes at every corner in both modes (+3.3 ps the least), where the clean-c
 their causes are in signoff/pending: the scan enable's band route into port 3 in shift mode, the ``clk_reg`` tree's
 net into the memory column, clock-pin slew on four registers at TT, and a scan-output crossing whose chain end
 moved with the placement.
+
+Release 1.0
+-----------
+
+The release run (runs/release-1.0.rst) built the top from a clean checkout with ``make signoff TOP_THREADS=10``,
+after the partition's repeated sign-off run had passed, and make ran ``signoff run signoff/banteng.toml -j 8
+--record`` at b2bfa97. It took 46 minutes, most of it in drc. Fail texts are cut short here; the pending texts in
+brackets are those of b2bfa97.
+
+.. code-block:: text
+
+   signoff 1.6d: banteng (block, asap7); logs in build/signoff/banteng
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 76 s
+   PASS  bench        16 of 16 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 116 s
+   PASS  parasitics   3 of 3 items passed, 129 s
+   OPEN  electrical   11 of 13 items passed, 130 s
+           fail slew/func/SS: 6 pins over; worst place3958/Y 0.3335 ns (at most 0.32), _15335_/Y 0.3279 ns (at most 0.32) [open: slew over 0.32 ns on a few long signal nets after the ECO's reroute (trial on the closure pass's placement: 4 pins at SS, wo
+           fail slew/shift/SS: 6 pins over; worst place3958/Y 0.3335 ns (at most 0.32), _15335_/Y 0.3279 ns (at most 0.32) [open: slew over 0.32 ns on a few long signal nets after the ECO's reroute (trial on the closure pass's placement: 4 pins at SS, w
+   FAIL  slack        39 of 42 items passed, 133 s
+           fail hold/func/FF: -0.015615 ns (at least 0), u_register_unit.u_reg_block.key_waddr[5]/QN to u_assoc_lookup.g_row[2].u_assoc_rf.u_macro/waddr_in[5]; 80 of 9713 endpoints miss, by 0.4775 ns in all
+           fail hold/shift/SS: -0.000581 ns (at least 0), u_register_unit.u_reg_bridge.held_wdata[27]/QN to u_register_unit.u_reg_bridge.request_wdata[27]/D; 2 of 13739 endpoints miss, by 0.000595 ns in all
+           fail hold/shift/FF: -0.015615 ns (at least 0), u_register_unit.u_reg_block.key_waddr[5]/QN to u_assoc_lookup.g_row[2].u_assoc_rf.u_macro/waddr_in[5]; 80 of 13739 endpoints miss, by 0.4775 ns in all
+   PASS  corners      11 of 11 items passed, 136 s
+   PASS  crossings    11 of 11 items passed, 149 s
+   PASS  power        4 of 4 items passed, 278 s
+   PASS  macros       15 of 15 items passed, 281 s
+   PASS  rtl          6 of 6 items passed, 375 s
+   PASS  gatesim      24 of 24 items passed, 441 s
+   PASS  routing      6 of 6 items passed, 480 s
+   OPEN  clocks       12 of 16 items passed, 614 s
+           fail port_skew/func/SS/clk_1g: 0.064294 ns (at most 0.05), u_fabric_ingress.beat_user[25]/CLK at 0.6501, mean 0.5858; 8 of 301 port registers over [open: clock-pin slew over 60 ps at TT on fabric-ingress registers placed in the memory column,
+           fail slew/func/TT: 146.67 ps (at most 60), u_fabric_ingress.beat_user[25]/CLK; 8 of 4019 pins over [open: clock-pin slew over 60 ps at TT on fabric-ingress registers placed in the memory column, whose leaf net routes round the memories (trial
+           fail port_skew/func/TT/clk_1g: 0.052582 ns (at most 0.05), u_fabric_ingress.beat_user[25]/CLK at 0.4901, mean 0.4375; 5 of 301 port registers over [open: clock-pin slew over 60 ps at TT on fabric-ingress registers placed in the memory column,
+           fail slew/shift/TT: 146.67 ps (at most 60), u_fabric_ingress.beat_user[25]/CLK; 8 of 4019 pins over [open: clock-pin slew over 60 ps at TT on fabric-ingress registers placed in the memory column, whose leaf net routes round the memories (tria
+   PASS  constrained  19 of 19 items passed, 615 s
+   PASS  exceptions   3 of 3 items passed, 618 s
+   PASS  sdc          21 of 21 items passed, 625 s
+   PASS  ir           2 of 2 items passed, 713 s
+   PASS  lvs          7 of 7 items passed, 970 s
+   PASS  mutants      2 of 2 items passed, 1027 s
+   PASS  drc          3 of 3 items passed, 2760 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 1.1776e+05 (at most 95000) [open: die_area_um2 117,756 against at most 95,000: three floorplans within 94,928 um2 at 2:1 (52.0 to 53.3%) overflowed global route by 93,370 at best, since the 9.18 um band above the partitions
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL banteng (not signed off): 25 passed; failed: slack; open: clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Closure pass
+     - Release 1.0
+   * - crossings
+     - FAIL, the scan-output entry named a moved chain end
+     - PASS, the entry names the register unit
+   * - Setup, shift SS
+     - -267 ps, scan_en into u_port3
+     - +248.5 ps, the same path
+   * - Hold, func and shift FF
+     - PASS, +3.3 ps at worst
+     - -15.6 ps on 80 endpoints, clk_reg into the assoc_rf register files
+   * - Hold, shift SS
+     - PASS
+     - -0.6 ps on 2 bridge endpoints
+   * - Slew, SS
+     - 93 pins, 0.596 ns on the clk_reg net into the memory column
+     - 6 pins, 0.3335 ns at place3958/Y
+   * - port_buffers
+     - 302 ports with no buffer
+     - PASS
+   * - Clock-pin slew, TT
+     - 104 ps on 4 pins
+     - 146.7 ps on 8 pins, fabric-ingress registers in the memory column
+   * - Port skew, clk_1g
+     - PASS
+     - 64.3 ps at SS and 52.6 ps at TT on the same registers, against 50
+   * - levels
+     - open, the partition failed
+     - PASS
+   * - IR drop, VDD
+     - 0.558%
+     - 0.452%

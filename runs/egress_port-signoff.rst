@@ -304,3 +304,79 @@ A second run on the same ECO database, finished with that step in a scratch chec
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL egress_port (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.0
+-----------
+
+The release run (runs/release-1.0.rst) built the partition from a clean checkout with ``make signoff THREADS=14``.
+Its first sign-off run, started by make, passed every check and failed only on the pending rows
+``egress_port:clocks`` and ``egress_port:electrical``, which had named the closure pass's two failures (``nothing
+fails under the pending row ...: remove the row``). With both rows removed (b2bfa97), the same command on the same
+databases, ``signoff run signoff/egress_port.toml -j 4 --record``, gave SIGNOFF PASS in 29 minutes:
+
+.. code-block:: text
+
+   signoff 1.6d: egress_port (block, asap7); logs in build/signoff/egress_port
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  size         2 of 2 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  bench        7 of 7 items passed, 204 s
+   PASS  lvs          7 of 7 items passed, 254 s
+   PASS  equiv        6 of 6 items passed, 327 s
+   PASS  crossings    5 of 5 items passed, 358 s
+   PASS  coverage     3 of 3 items passed, 481 s
+   PASS  macros       7 of 7 items passed, 500 s
+   PASS  rtl          6 of 6 items passed, 701 s
+   PASS  parasitics   3 of 3 items passed, 944 s
+   PASS  electrical   13 of 13 items passed, 944 s
+   PASS  slack        48 of 48 items passed, 946 s
+   PASS  corners      11 of 11 items passed, 946 s
+   PASS  power        3 of 3 items passed, 1054 s
+   PASS  ir           2 of 2 items passed, 1175 s
+   PASS  exceptions   3 of 3 items passed, 1278 s
+   PASS  constrained  19 of 19 items passed, 1278 s
+   PASS  clocks       13 of 13 items passed, 1278 s
+   PASS  sdc          20 of 20 items passed, 1278 s
+   PASS  routing      6 of 6 items passed, 1305 s
+   PASS  gatesim      8 of 8 items passed, 1348 s
+   PASS  drc          3 of 3 items passed, 1618 s
+   PASS  mutants      2 of 2 items passed, 1733 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS egress_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Closure pass
+     - Release 1.0
+   * - Worst slew, SS
+     - 0.3267 ns, 21 pins over
+     - 0.2979 ns, none over
+   * - Worst clock-pin slew, TT
+     - 61.7 ps (divider registers)
+     - 34.4 ps
+   * - Setup, worst (func SS)
+     - +10.0 ps
+     - +4.9 ps
+   * - Hold, worst (func FF)
+     - +4.8 ps
+     - +4.9 ps
+   * - IR drop, VDD
+     - 0.26%
+     - 0.315%
+   * - Power, workload at TT
+     - 25.2 mW
+     - 25.25 mW
+   * - Die
+     - 21,141 um2
+     - 21,141 um2
