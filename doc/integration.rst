@@ -5,9 +5,9 @@ Banteng-MSEC is placed twice on the zonal switch chip, each instance serving fou
 the port MACs. Ports, formats and registers are specified in *Banteng-MSEC interface*, and the figures below refer to
 it.
 
-The block is not signed off. Each measured figure below names the run that produced it. The closure pass is the
-build of both levels from synthesis to GDS in the block's build folder recorded in runs/closure-pass.rst. It is not a
-clean-checkout ``make signoff``. What its sign-off runs leave open is listed under "Open items".
+Each measured figure below names the run that produced it. Release 1.0 is the clean-checkout ``make signoff``
+recorded in runs/release-1.0.rst. In it the partition ``egress_port`` is signed off and the top ``banteng`` is not.
+What the top's sign-off run and the block's own checks leave open is listed under "Open items".
 
 Outline and pins
 ----------------
@@ -16,7 +16,7 @@ Outline and pins
 port order, port 0 at the west. The memory column lies between ports 1 and 2, and the top's own logic in a band along
 the north edge. The block routes on M1 to M7, and its partitions on M1 to M6.
 
-.. list-table:: Outline of the closure pass's final layout
+.. list-table:: Outline of the final layout (release 1.0 and closure pass alike)
    :header-rows: 1
    :widths: 30 70
 
@@ -37,7 +37,7 @@ the north edge. The block routes on M1 to M7, and its partitions on M1 to M6.
      - ``VDD`` and ``VSS``, 57 straps each on M7, 0.544 um wide at an 8.64 um pitch, running north to south across
        the core
 
-.. list-table:: Signal pins of the closure pass's final layout
+.. list-table:: Signal pins of the final layout (release 1.0 and closure pass alike)
    :header-rows: 1
    :widths: 12 8 52 8 20
 
@@ -131,42 +131,47 @@ arrival (Port budgets).
 ``txN_clk`` is an output. It runs whenever ``clk_1g`` runs, also during a core reset. At each release of the core
 reset one of its low phases is stretched to at most 5 ns, and its edges keep their phase to ``clk_1g`` otherwise.
 
-.. list-table:: Clock latency at SS, closure pass
+.. list-table:: Clock latency, release 1.0, flat timing with extracted parasitics
    :header-rows: 1
 
    * - Figure
      - Target
-     - Measured
-     - Parasitics
+     - SS
+     - FF
    * - ``clk_1g`` at the top's own registers, from the pin
      - 600 ps
-     - 503 to 602 ps
-     - extracted
+     - 545.1 to 661.9 ps
+     - 329.7 to 439.3 ps
+   * - ``clk_1g`` at the partitions' registers, from the top's pin
+     - 600 ps
+     - 584.6 to 619.8 ps
+     - 363.7 to 388.9 ps
    * - ``clk_1g`` skew across levels
      - 100 ps
-     - 98.4 ps
-     - extracted
-   * - ``clk_1g`` at the four partition pins
-     - matched within 20 ps
-     - 210 to 212 ps
-     - placement
-   * - Mean register arrival of each partition clock, from the partition's pin
-     - 430 ps for ``clk_1g``, 450 ps for the divided clocks
-     - 409 to 426 ps
-     - placement
+     - 116.9 ps
+     - 109.6 ps
+   * - ``clk_reg`` at the top's registers, from the pin
+     -
+     - 560.3 to 628.0 ps
+     - 350.1 to 430.6 ps
    * - ``clk_500`` and ``clk_250`` at their registers, from the ``clk_1g`` pin
      - 700 ps
-     - 543 to 621 ps
-     - extracted
+     - 558.6 to 640.2 ps
+     - 344.8 to 398.4 ps
    * - Skew between ``clk_1g`` and a divided clock at crossings
      - 80 ps
-     - within 80 ps but for two crossings (Open items)
-     - extracted
+     - 51.2 ps at most
+     - 30.8 ps at most
+   * - ``clk_1g`` at the four partition pins (placement parasitics)
+     - matched within 20 ps
+     - within 2 ps
+     -
+
+The insertion and cross-level figures miss their targets (Open items).
 
 The mean ``clk_1g`` latency of the time-bus registers is given at each corner under "One-step latency". The delay from
 a ``clk_1g`` rise at its pin to a ``txN_clk`` rise at its pin follows from the same table as t - 16 ns + L\ :sub:`time`.
-The ``clk_reg`` latency and the fast-corner latencies are not in the run records. They would come from the flat clock
-report of ``make clock-skew``, whose check passes at FF.
+The figures come from the flat clock report of ``make clock-skew``.
 
 Port budgets
 ------------
@@ -359,28 +364,28 @@ routed layout with extracted parasitics, midway between early and late arrival (
      - t, port 2
      - t, port 3
    * - SS
-     - 0.565 ns
-     - 15.882 ns
-     - 15.893 ns
-     - 15.873 ns
-     - 15.876 ns
-   * - TT
-     - 0.417 ns
-     - 15.927 ns
+     - 0.600 ns
+     - 15.938 ns
+     - 15.934 ns
+     - 15.935 ns
      - 15.937 ns
-     - 15.918 ns
-     - 15.922 ns
+   * - TT
+     - 0.443 ns
+     - 15.968 ns
+     - 15.964 ns
+     - 15.965 ns
+     - 15.967 ns
    * - FF
-     - 0.337 ns
-     - 15.953 ns
-     - 15.963 ns
-     - 15.945 ns
-     - 15.948 ns
+     - 0.356 ns
+     - 15.982 ns
+     - 15.978 ns
+     - 15.979 ns
+     - 15.981 ns
 
 The correction does not include the difference from 16 ns, which is negative on this layout: the time-bus
 registers see edge E later than the ``txN_clk`` pins do. It is added to the MAC's own latency in each port's
-``DEPART_OFFSET`` at its TT value (-73 ps for port 0), which leaves at most 46 ps between corners.
-The figures come from the closure pass's netlists and parasitics.
+``DEPART_OFFSET`` at its TT value (-32 ps for port 0), which the other corners miss by at most 30 ps. The four ports
+lie within 3.8 ps of each other at every corner. The figures come from the netlists and parasitics of release 1.0.
 
 Software
 --------
@@ -472,8 +477,8 @@ buffer. Chain lengths and latch counts are not in the run records, and they woul
 
 The scan shift simulation (``make scan-shift-LEVEL``) shifts every chain at 10 ns with ``test_mode``, ``scan_en`` and
 both resets high and every other input low, changing ``scan_in`` after the falling edge. It passed on 8 of 8 partition
-chains and 4 of 4 top chains on the closure pass's final netlists. Shift timing at 100 MHz is not met on ``scan_en``
-into port 3 (Open items).
+chains and 4 of 4 top chains on the final netlists of release 1.0. Flat timing misses shift timing at 100 MHz on
+``scan_en`` into port 3 by 293.6 ps at SS (Open items).
 
 Power and IR drop
 -----------------
@@ -496,41 +501,35 @@ workload at TT in ``func`` mode, and the IR drop is taken at that power.
      - Run
    * - Idle over full-load standard-cell power, SS
      - 15%
-     - 10.6%, 12.6 mW over 119.0 mW
-     - closure pass
-   * - The same at SS, TT and FF
+     - 10.5%, 12.54 mW over 118.94 mW
+     - release 1.0
+   * - The same at TT and FF
      - 15%, judged at SS
-     - 10.3% (12.1 mW over 117.3 mW), 8.2% (11.9 mW over 144.8 mW), 8.2% (15.6 mW over 190.8 mW)
-     - clean-checkout ``make signoff`` at 46de99e
-   * - Workload power of the top's own cells and memories, partitions excluded
-     -
-     - 22.68 mW
-     - closure pass, top sign-off run
+     - 8.4% (12.28 mW over 146.69 mW), 8.3% (16.08 mW over 193.22 mW)
+     - release 1.0
    * - Workload power of one partition, banks included
      -
-     - 25.23 mW
-     - closure pass, partition's second sign-off run
+     - 25.25 mW
+     - release 1.0, partition's sign-off run
    * - Static IR drop, partition
      - 2.0%
-     - 0.26%
-     - closure pass
+     - 0.315%
+     - release 1.0
    * - Static IR drop, top
      - 1.0%
-     - 0.558%
-     - closure pass
+     - 0.452%
+     - release 1.0
    * - Static IR drop, partition and top together
      - 3%
-     - 0.82%
-     - closure pass
-
-The closure pass's idle ratio at TT and FF is not in the run records. It would come from the reports of
-``make idle-power-ratio`` on that pass.
+     - 0.767%
+     - release 1.0 (``make ir-sum``)
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level under ``build/handoff/LEVEL`` from its finished database. The
-closure pass's build folder holds no hand-off views yet.
+``make handoff`` writes the views of each level under ``build/handoff/LEVEL`` from its finished database, and
+``make handoff-final`` writes them from finished databases without remaking any stage. ``make handoff-check`` reads
+them back (runs/handoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -563,15 +562,17 @@ kit has one set of extraction rules. The kit's memories have no layout, so both 
 Each Liberty model serves one corner. The partition's models are the views that the top was built and signed off with,
 written with ``test_mode`` high so that the divider muxes pass ``clk_1g``, which gives the transmit outputs and
 ``tx_clk`` one common path from ``clk_1g``. ``tx_clk`` leaves the model through one combinational clock arc. The top's
-models are written from its ``func`` constraints with ideal drive at the inputs. Timing of the association,
+models are written from its ``func`` constraints, read without their driving cell, with the extracted parasitics, and
+with each forwarded clock related to ``clk_1g``. The partition's models carry no wire parasitics (Open items), and
+the top's models contain them, so the read-back check finds the top's models faster than flat timing. Timing of the association,
 packet-number and bank macros rests on a typical-only model derated by 10%, so figures that depend on them are
 estimates. The measured stamp latency, the idle power ratio and the sign-off status are reported in the README.
 
 Open items
 ----------
 
-Every row of signoff/pending stands below with the figure of the closure pass. The first part of each key is the
-level whose sign-off check fails, and a key without a level is one of the block's own checks.
+Every row of signoff/pending stands below with its figure from release 1.0. The first part of each key is the level
+whose sign-off check fails, and a key without a level is one of the block's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -579,48 +580,49 @@ level whose sign-off check fails, and a key without a level is one of the block'
 
    * - Item
      - What is open
-   * - ``egress_port:clocks``
-     - The divider's two clock registers take ``clk_1g`` from the pin's own net, ahead of the tree, so the check
-       finds 2 registers with no tree between. Their clock pins see a slew of 61.7 ps at TT against 60 ps. A clock
-       buffer of their own ahead of them mends both.
-   * - ``egress_port:electrical``
-     - Slew exceeds 0.32 ns on 21 pins at SS (worst 0.3267 ns), 12 at TT and 33 at FF (worst 0.3375 ns). The hold
-       ECO's full reroute lengthened nets that repair had sized on the first route.
-   * - ``banteng:slack``
-     - Setup misses by 267 ps at SS in ``shift`` mode on ``scan_en`` into ``u_port3/scan_en``. The partition's views
-       gained that pin's setup arc only after the top's shift repair had run, so the band route of ``scan_en`` was
-       never repaired against it. The other 41 of 42 slack items pass.
    * - ``banteng:electrical``
-     - Slew exceeds 0.32 ns on 93 pins at SS, the worst 0.596 ns at ``clkbuf_leaf_31_clk_reg_regs/A``. The ``clk_reg``
-       tree's net from the band reaches 14 leaf buffers in the memory column 150 um away without a buffer. The same
-       check also finds 302 output ports driven with no buffer of their own at the port (runs/banteng-signoff.rst).
+     - Slew over 0.32 ns on 6 pins at SS (worst place3958/Y 0.3335 ns, _15335_/Y 0.3279 ns) on long band nets after
+       the ECO's reroute; the ECO's repair_design mends nets within 15% of the limit on the first route's parasitics,
+       and these grew in the reroute; buffering long nets by length (repair_design -max_wire_length) in the ECO is
+       the next fix.
    * - ``banteng:clocks``
-     - Clock-pin slew is 104 ps at TT against 60 ps on 4 of 4,019 pins (``u_fabric_ingress.beat_user[18]/CLK``).
-   * - ``banteng:crossings``
-     - One crossing in each mode is unlisted. Scan chains are stitched by location, so the last register of top
-       chain 35 is now ``u_register_unit.u_reg_block.irq_status[0]``, and the listed scan-output crossing named the
-       earlier chain end. The configuration now names this one and has not been run again.
+     - Clock-pin slew 146.7 ps at TT against 60 on 8 of 4,019 pins, and port skew 64.3 ps at SS (52.6 at TT) against
+       50 on 8 of 301 port registers, all fabric-ingress registers (u_fabric_ingress.beat_user[25] worst) that the
+       placer put in the memory column, whose leaf net routes round the memories; a placement region keeping the
+       band's registers out of the column is the next fix.
+   * - ``banteng:slack``
+     - Hold -15.6 ps at FF in func and shift on 80 endpoints; the worst paths run from clk_reg registers into the
+       write inputs of the assoc_rf register files (u_register_unit.u_reg_block.key_waddr[5] to
+       u_assoc_lookup.g_row[2].u_assoc_rf.u_macro/waddr_in[5]), whose write clock net (clkbuf_1_1__f_clk_reg, 97 fF)
+       reaches the macros at 0.22 ns of slew and 98 ps of wire delay; and shift SS hold -0.6 ps on 2 bridge
+       endpoints; the ECO's FF session passed these paths, so its timing of the macro clock net differs from sign-
+       off's.
    * - ``banteng:goals``
-     - The die exceeds its 95,000 um\ :sup:`2` goal (Outline and pins). Three floorplans within 94,928 um\ :sup:`2`
-       at 2:1 (52.0 to 53.3% utilization) overflowed global route by 93,370 at best, since the 9.18 um band above the
-       partitions carries every east-west net (runs/banteng-outline.rst).
-   * - ``banteng:levels``
-     - The partition's own whole run fails clocks and electrical, with 26 checks passing.
+     - Die_area_um2 117,756 against at most 95,000: three floorplans within 94,928 um2 at 2:1 (52.0 to 53.3%)
+       overflowed global route by 93,370 at best, since the 9.18 um band above the partitions carries every east-west
+       net (runs/banteng-outline.rst).
    * - ``flat_timing``
-     - Flat timing across both levels misses in ``func`` at SS by 87.5 ps on 3 endpoints (``scan_in[19]`` into port
-       2's first chain register), and in ``shift`` by 780.5 ps on 5,972 endpoints at SS and on 66 at FF, from the same
-       cause as ``banteng:slack``. In ``func`` at FF it passes in timing, with hold at +3.3 ps. Every session also
-       counts 128 drivers that the partition's first parasitics left unannotated, on the register named after its
-       output bit.
+     - Fails: func SS -283.2 ps on 5 endpoints (scan_in[19] reaches port 2's scan input over a 77.7 fF top wire, and
+       the hold cell at that input reads 879 ps with the wire into it); shift SS -293.6 ps on 1,354 endpoints
+       (scan_en into port 3's enable tree, where the top's sign-off, timing the partition by its view, reads +248.5
+       ps); func and shift FF hold -15.6 ps on 79 endpoints (banteng:slack); func SS and FF otherwise pass; the
+       partition's views carry no wire parasitics (handoff_check), so the top's repair met these paths against views
+       that are too fast.
    * - ``clock_skew``
-     - At SS the top's ``clk_1g`` insertion is 601.8 ps against 600 ps, and the crossings from ``clk_500`` to
-       ``clk_1g`` in ports 2 and 3 (the ``clk_500`` reset synchronizer to the frame reader) show 81.3 and 81.6 ps
-       against 80 ps. Every other figure passes, and FF passes.
+     - Fails: clk_1g insertion 661.9 ps at SS against 600 (top registers 545.1 to 661.9 ps, partitions 584.6 to 619.8
+       ps) and skew across levels 116.9 ps at SS and 109.6 ps at FF against 100; the divider's clock buffer and two
+       more entry buffers made the partitions' clk_1g tree about 24 ps later in its view (399.2 ps) and the top
+       balanced its registers to it; every crossing between clk_1g and a divided clock passes (51.2 ps at most) and
+       divided insertion is 558.6 to 640.2 ps.
    * - ``utilization``
-     - The top reaches 17.0% routed (14.7% placed) against 52%, from the same cause as ``banteng:goals``. The partition
-       reaches 61.2% routed against 58% within 3 points (58% placed), since the routed figure counts the clock tree,
-       1,884 hold buffers and the ECO. The SLVT shares of 4.0% and 5.4% pass.
-   * - ``idle_power``
-     - The ratio passes (Power and IR drop), but the script fails its run, because the partition's first-run
-       parasitics leave 128 drivers unannotated. The register behind them has been renamed at finish since, and the
-       script has not been run on the second run's parasitics.
+     - Fails: banteng 17.1% routed against 52% (see banteng:goals); egress_port 61.2% routed against 58% within 3
+       points (placed at 58%; the routed figure counts the tree, 1,873 hold buffers and the ECO's cells); SLVT 5.4%
+       and 3.9% pass.
+   * - ``handoff_check``
+     - Fails: the top's Liberty model differs from flat timing beyond 10 ps or 3% on 1,347 of 1,494 port figures at
+       SS (1,297 at TT, 1,226 at FF); worst scan_in[19] setup -469.8 ps, transmit 176 ps, fabric and register 99 ps;
+       both abstracts pass; the partition's timing views (flow/lib/timing_view.tcl) extract parasitics without
+       reading them, so they and the top's model carry no partition wires (on the closure pass's partition at SS,
+       clk_1g tree path 374.9 against 407.7 ps with wires, tx_clk 138 against 233 ps), and write_timing_model leaves
+       the derates out of setup and hold values; the view fix moves the top's clock balance target and waits for a
+       trunk rebalance.

@@ -19,6 +19,10 @@ Integration requirements are in *Banteng-MSEC integration notes*.
 The RTL of both levels is frozen at commit 3af670e. A later change to it needs a reason from a report, a review or a
 failing test, and names that reason.
 
+Release 1.0 is the clean-checkout ``make signoff`` of the flow at commit 03f153a with the sign-off configuration at
+b2bfa97 (runs/release-1.0.rst). In it the partition is signed off and the top level is not; the top's open items
+are listed with their figures in signoff/pending.
+
 Levels
 ------
 

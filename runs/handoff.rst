@@ -182,3 +182,55 @@ copies. Resets are compared for their release only, as the SDC false-paths their
 the top's abstract. The first gave ``fab_tready output_max 824.1 754.8 69.4 22.6 MISS`` and the second
 ``MISS banteng: netlist port reg_irq has no abstract pin``, and both ended in ``HANDOFF-CHECK FAIL``. Since the
 check fails on the closure pass's views as well, the arc case shows its detection only in the ``fab_tready`` line.
+
+Release 1.0
+-----------
+
+``make handoff-final THREADS=4`` wrote the views from the release run's databases in 6 minutes, and
+``make -j 3 handoff-check HANDOFF_THREADS=1`` read them back against flat timing of the release netlists and
+parasitics in 22 minutes. ``make handoff-check-fails`` rejected both broken inputs again.
+
+.. code-block:: text
+
+   ABSTRACT PASS (311 of 311 partition pins, 758 of 758 top pins, 4 partition abstracts linked)
+   MISS 1347 of 1494 port figures differ from flat by more than the tolerance   (SS)
+   MISS 1297 of 1494 port figures differ from flat by more than the tolerance   (TT)
+   MISS 1226 of 1494 port figures differ from flat by more than the tolerance   (FF)
+   HANDOFF-CHECK FAIL
+
+.. list-table:: Worst difference of model from flat, release 1.0 (ps)
+   :header-rows: 1
+
+   * - Ports and figure
+     - SS
+     - TT
+     - FF
+   * - Fabric, time, register inputs: setup
+     - -99.0 (``core_rst_n``)
+     - -68.4
+     - -47.5
+   * - Fabric, time, register inputs: hold
+     - -46.3
+     - -33.9
+     - -28.8
+   * - Fabric, register outputs: clock-to-output
+     - -62.3 (``reg_ack``)
+     - -64.9
+     - -66.3
+   * - Transmit outputs: clock-to-output
+     - -174.4
+     - -111.4
+     - -78.3
+   * - Transmit ``tready``: setup and hold
+     - -176.3, +174.0
+     - -126.5, +119.9
+     - -97.1, +85.8
+   * - Scan ports
+     - -469.8 (``scan_in[19]`` setup)
+     - -379.4
+     - -292.2
+
+The causes are those found on the closure pass: the partition's views have no wire parasitics, which the top's
+model inherits for every path through a partition, and ``write_timing_model`` leaves the derates out of setup and
+hold values. The transmit figures, which run through the partitions, miss by as much as before. The fix of the
+partition's views was not taken into release 1.0 (runs/clock-port-fixes.rst), so the check stays failed.

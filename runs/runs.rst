@@ -345,3 +345,36 @@ Runs
      - 0 (route)
      - die 117,756
      - closure-pass.rst
+   * - release 1.0
+     - 03f153a, b2bfa97
+     - egress_port
+     - sign-off, SIGNOFF PASS
+     - +4.9 (SS)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (route); drc pass
+     - die 21,141
+     - release-1.0.rst
+   * - release 1.0
+     - 03f153a, b2bfa97
+     - banteng
+     - sign-off, SIGNOFF FAIL
+     - +21.5 (SS)
+     - 0
+     - -15.6 (FF, 80 endpoints)
+     - 0
+     - 0 (route); drc pass
+     - die 117,756
+     - release-1.0.rst
+   * - hand-off read-back, closure pass views
+     - f7336d1
+     - banteng
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst
