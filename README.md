@@ -72,9 +72,10 @@ Closed in release 1.0, each with its record:
 
 - The partition signs off. Its divider registers and clock-mux test inputs take clk_1g from a buffer of their own,
   and the ECO repairs slew on the extracted routes (runs/clock-port-fixes.rst).
-- Every port of both levels has a buffer (302 top ports had none), the top's scan-output crossing holds whatever
-  register ends the chain, the scan_en path into the partitions meets shift timing (+248.5 ps), and the top's
-  clk_reg net into the memory column is split (0.596 ns of slew before).
+- Every port of both levels has a buffer (302 top ports had none), and the top's scan-output crossing entry covers
+  whichever register ends the clk_reg chain. The scan_en path into the partitions passes the top's sign-off
+  (+248.5 ps against the partitions' views, while flat timing still misses), and the top's clk_reg net into the
+  memory column is split (0.596 ns of slew before).
 - The crossings between clk_1g and the divided clocks are within 80 ps at every partition, flat.
 - The hand-off views build from the finished databases, and a read-back check compares the top's model with flat
   timing (runs/handoff.rst).
