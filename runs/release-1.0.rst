@@ -3,14 +3,15 @@ Release 1.0 run
 
 Release 1.0 is the build of both levels from a clean checkout with ``make signoff THREADS=14 TOP_THREADS=10
 SIGNOFF_ARGS=--record`` in a fresh clone, with the locked limits beside it. Every stage ran from committed files.
-Two interruptions are recorded below; neither changed an input of a stage that had already run.
+Two interruptions of the layout and sign-off are recorded below; neither changed an input of a stage that had
+already run. The own checks' report step and a fix to the scan-shift check are described under "Own checks".
 
 - The run started at 823c22b at 19:32. The partition's ECO stopped at its fast-corner session on
   ``[ERROR RSZ-3009] insert_buffer failed on drvr_pin 'tx_tready'``: hold repair tried to buffer an input port
   whose only load was a port buffer held dont_touch. 03f153a frees the port buffers for each ECO session and
   holds them again after it, and changes only flow/lib/eco.tcl among the flow's inputs. The clone was moved to
-  03f153a and make resumed at 20:41 from the ECO, whose inputs (the routed database and the constraints) are
-  those that a run at 03f153a produces, since every stage before it repeats exactly at 14 threads.
+  03f153a and make resumed at 20:41 from the ECO. The stages before it have the same inputs at both commits and
+  were not run again.
 - The partition's first sign-off run, started by make, failed only on its pending rows ``egress_port:clocks``
   and ``egress_port:electrical``, which named the two failures of the closure pass that this flow mends
   (``nothing fails under the pending row egress_port:clocks: remove the row``). b2bfa97 removes them, with the
