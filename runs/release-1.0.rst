@@ -48,9 +48,9 @@ Stages
      - 10.8 minutes, 0 violations
    * - ECO sessions and reroute
      - 16 and 19.4 minutes: 11 cells, 0 violations
-     - 17 and 10.6 minutes: 405 cells, 0 violations
+     - 6.5 and 10.6 minutes: 405 cells, 0 violations
    * - Finish, GDS, views
-     - 4 minutes
+     - 5 minutes
      - 2 minutes
    * - Sign-off run
      - 29 minutes (repeated run), SIGNOFF PASS
