@@ -72,8 +72,8 @@ Serious findings
        reset benches (``make four-state-banteng``, ``make four-state-egress_port``) start the synthesized netlists with
        the divider at a random phase and every root gate closed until its enable is known, and check ``tx_tvalid``
        low from edge 15 after each minimum reset and no frame afterwards. They pass, and fail on a netlist in which
-       no transmit gate opens during a reset (the gate enables and the parser's busy flag cleared in reset). They have
-       not been run on the final netlists yet.
+       no transmit gate opens during a reset (the gate enables and the parser's busy flag cleared in reset). On the final
+       netlists of release 1.0 they pass at both levels (runs/release-1.0.rst).
    * - DR-09
      - The latency was counted inside the partition, one ``tx_clk`` cycle and two time-bus registers short.
      - The latency is defined at the ports, and the capture is placed 14 cycles before the MAC takes the beat.
