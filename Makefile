@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/signoff_reports.mk
 include flow/handoff.mk
+include flow/census.mk
 
 .PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top ci-formal clean
 
