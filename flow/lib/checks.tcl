@@ -130,3 +130,26 @@ proc repair_design_unheld {mode args} {
     set_case_analysis $value [get_ports $port]
   }
 }
+
+# OpenRCX takes a cut's resistance from the technology, where the kit's LEF gives none, so the flow's extraction
+# had every via at 0 ohm while sign-off extracts with the kit's via values. On the top's register-file write
+# clock that hid 20 ps of hold at FF. The values are those of the kit's setRC.tcl, in kilohms there.
+proc set_cut_resistances {} {
+  global platform_dir
+  set handle [open $platform_dir/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach {line via value} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} {
+      utl::error FLW 111 "setRC.tcl names a via layer $via that the technology does not have"
+    }
+    $layer setResistance [expr {$value * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 112 "setRC.tcl gives no via resistance"
+  }
+  utl::info FLW 113 "$count cut layers take the kit's via resistance for extraction"
+}

@@ -84,6 +84,7 @@ unset_dont_use [get_lib_cells HB*xp67*]
 # wires yet, an estimate from placement. The SPEF is read again after the SDC, whose loads are timed wrongly
 # until then.
 define_process_corner -ext_model_index 0 X
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$stage.spef
 estimate_parasitics -placement
@@ -113,11 +114,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Long nets are buffered by length as well, so that the final reroute can't take one past the slew limit: six
+# of the top's pins ended over it at SS (0.3335 ns worst) after the reroute of release 1.0.
+set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+
 set start [clock seconds]
 global_route -start_incremental
 foreach step $::env(STEPS) {
   switch $step {
-    design { repair_design_unheld $mode -slew_margin 15 -cap_margin 10 }
+    design { repair_design_unheld $mode -slew_margin 15 -cap_margin 10 {*}$wire_limit }
     hold { repair_timing -hold -hold_margin 5 }
     setup { repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
   }

@@ -60,6 +60,7 @@ read_constraints constraints/$level.func.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # the timer takes the extracted parasitics only through a SPEF

@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 read_constraints $ideal_drive_sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # the timer takes the extracted parasitics only through a SPEF, and the timing model would leave out every wire
