@@ -33,7 +33,7 @@ $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/synth.v flow/%/setup.tcl flow/%/f
 		|| (grep -E 'ERROR|FLW' $(@D)/floorplan.log; exit 1)
 
 # the shift mode builds the scan enable tree and is checked in a session of its own
-$(BUILD_ROOT)/%/placed.odb: $(BUILD_ROOT)/%/floorplan.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/place.tcl flow/lib/check_mode.tcl
+$(BUILD_ROOT)/%/placed.odb: $(BUILD_ROOT)/%/floorplan.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/place.tcl flow/lib/check_mode.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/column.tcl)
 	$(call flow_env,$*) $(OPENROAD) -log $(@D)/place.log flow/lib/place.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/place.log; mv -f $@ $(@D)/placed.failed.odb; exit 1)
 	$(call flow_env,$*) MODE=shift $(OPENROAD) -log $(@D)/check_shift.log flow/lib/check_mode.tcl > /dev/null \
@@ -57,7 +57,7 @@ $(BUILD_ROOT)/egress_port/egress_port.lef: $(PARTITION_DB) flow/lib/abstract.tcl
 		|| (grep -E 'ERROR|FLW' $(@D)/abstract.log; exit 1)
 
 # one corner a session, since with several loaded every view takes the slow clock-to-output
-$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(PARTITION_DB) constraints/egress_port.view.sdc flow/lib/timing_view.tcl flow/lib/forwarded_clock.tcl
+$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(PARTITION_DB) constraints/egress_port.view.sdc flow/lib/timing_view.tcl flow/lib/view_derate.tcl flow/lib/forwarded_clock.tcl
 	$(call flow_env,egress_port) SOURCE_DB=$< CORNER=$* $(OPENROAD) -log $(@D)/timing_view.$*.log flow/lib/timing_view.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/timing_view.$*.log; exit 1)
 
@@ -86,7 +86,7 @@ check-floorplan-fails: $(BUILD_ROOT)/egress_port/placed.odb
 cts-%: $(BUILD_ROOT)/%/cts.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/cts_tree.odb $(BUILD_ROOT)/%/cts.odb
 
-$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl $$(wildcard flow/$$*/cts_balance.tcl)
+$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/cts_balance.tcl)
 	$(call flow_env,$*) $(OPENROAD) -log $(@D)/cts_tree.log flow/lib/cts.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/cts_tree.log; exit 1)
 

@@ -7,8 +7,18 @@ read_constraints constraints/$level.$mode.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-# The functional mode holds scan_en at 0, so only this mode gets its fanout tree built.
+# The functional mode holds scan_en at 0, so only this mode gets its fanout tree built, ahead of the repair of
+# the rest.
 if {$mode eq "shift"} {
+  source $::env(FLOW_DIR)/lib/fanout_tree.tcl
+  set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set loads [$enable_net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isDoNotTouch]} {
+    set enable_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  utl::info FLW 151 "scan_en: [fanout_flatten $enable_net] placement buffers removed"
+  build_fanout_tree $enable_net 24 BUFx12f_ASAP7_75t_R scan_en_tree
+  estimate_parasitics -placement
   repair_design
   detailed_placement
   check_placement
