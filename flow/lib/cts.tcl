@@ -87,6 +87,27 @@ if {[file exists $::env(FLOW_DIR)/$level/cts_prepare.tcl]} {
   source $::env(FLOW_DIR)/$level/cts_prepare.tcl
 }
 
+# The memories' clock pins leave the tree builder, which gave them a tree of their own: at the top, the
+# register files' write clock came over one 97 fF net at 0.22 ns of slew, 98 ps of it wire, and missed hold
+# at FF. They are hung on the register tree below, beside its leaf buffers.
+set block [ord::get_db_block]
+set memory_clock_pins {}
+report_checks -path_delay max -group_path_count 1 > /dev/null
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $hardened_blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $pin ne "NULL" && [sta::is_clock $pin]} {
+      lappend memory_clock_pins [list $iterm [[$iterm getNet] getName]]
+    }
+  }
+}
+foreach entry $memory_clock_pins {
+  [lindex $entry 0] disconnect
+}
+
 set start [clock seconds]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -140,6 +161,126 @@ foreach mux [$block getInsts] {
     [$buffer findITerm Y] connect $port_net
     utl::info FLW 65 "[$port getName] is driven by [$buffer getName]"
   }
+}
+
+# Each group of memory clock pins within 40 um of each other gets a clock buffer beside it, fed from the net one
+# level above the nearest leaf buffer of the same tree, so that the memories take their clock one buffer ahead
+# of the registers over a short wire. The memories' view holds 50 ps of hold time at every corner: with the
+# registers' latency, the partition's banks took 359 hold buffers at FF and the top's packet-number memory 322.
+source $::env(FLOW_DIR)/lib/fanout_tree.tcl
+proc tree_leaf_buffers {root_net} {
+  set leaves {}
+  set queue [list $root_net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL" && ![dict exists $seen [$output getName]]} {
+          dict set seen [$output getName] 1
+          lappend queue $output
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc hang_memory_clocks {entries} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set ::fanout_macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::fanout_macro_boxes [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
+        [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+    }
+  }
+  set by_net [dict create]
+  foreach entry $entries {
+    lassign $entry iterm net_name
+    set box [$iterm getBBox]
+    dict lappend by_net $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set index 0
+  dict for {net_name pins} $by_net {
+    set root [$block findNet $net_name]
+    set leaves [tree_leaf_buffers $root]
+    set groups {}
+    set group {}
+    foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+      if {[llength $group] > 0} {
+        lassign [lindex $group 0] x y
+        if {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y) > 40000 || [llength $group] == 2} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $pin
+    }
+    lappend groups $group
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        incr sum_x [lindex $pin 0]
+        incr sum_y [lindex $pin 1]
+      }
+      lassign [fanout_legal_point [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] x y
+      set parent $root
+      set nearest ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set parent [[$leaf findITerm A] getNet]
+        }
+      }
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set parent [[[$iterm getInst] findITerm A] getNet]
+          break
+        }
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_memory_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      foreach pin $group {
+        [lindex $pin 2] connect $net
+      }
+      utl::info FLW 68 [format "clkbuf_memory_%d drives %s from %s, %.0f um from its leaf buffer" $index \
+        [join [lmap pin $group {[[lindex $pin 2] getInst] getName}]] [$parent getName] \
+        [expr {$nearest eq "" ? 0 : $nearest / 1000.0}]]
+      incr index
+    }
+  }
+  return $index
+}
+if {[llength $memory_clock_pins] > 0} {
+  utl::info FLW 69 "[hang_memory_clocks $memory_clock_pins] clock buffers for [llength $memory_clock_pins] memory clock pins"
 }
 
 utl::info FLW 67 "[split_long_clock_nets 150] long clock nets split ahead of balancing"
