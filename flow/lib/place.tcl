@@ -11,6 +11,9 @@ set start [clock seconds]
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
 utl::info FLW 40 "global placement took [expr {[clock seconds] - $start}] s"
+if {[file exists $::env(FLOW_DIR)/$level/column.tcl]} {
+  source $::env(FLOW_DIR)/$level/column.tcl
+}
 
 stitch_scan_chains $chain_count $chain_first_port $build_dir/scan_chains.tsv
 
@@ -21,6 +24,11 @@ if {[info exists repair_at_placement] && $repair_at_placement} {
   repair_timing -setup
   global_connect
 }
+
+# Input ports take their buffer now, so that hold repair puts its cells behind it. A partition's scan input
+# had a hold cell as its first cell, and a long top-level wire into it cost 879 ps in flat timing.
+source $::env(FLOW_DIR)/lib/ports.tcl
+buffer_bare_inputs BUFx4_ASAP7_75t_R
 detailed_placement
 write_db $build_dir/placed.odb
 write_verilog $build_dir/placed.v

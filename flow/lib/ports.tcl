@@ -7,9 +7,15 @@ proc buffer_bare_inputs {buffer_name} {
   set master [[ord::get_db] findMaster $buffer_name]
   set inserted 0
   set buffers {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   foreach port [$block getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} {
       continue
     }
     set iterms [$net getITerms]

@@ -17,6 +17,16 @@ estimate_parasitics -placement
 # Each session holds one corner. With two loaded, a divided clock takes the slow latency up to its divider at
 # the fast corner too, and hold repair then pads thousands of crossing paths that no single corner fails.
 # Margins in ps: routing costs setup, and flat timing reads hold inside a block a few ps worse.
+# Port buffers are held against buffer removal, and hold repair stops on a net whose only load is held
+# (RSZ-3009), so they are freed for the session and held again after it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held [$inst getName]
+  }
+}
+
 set start [clock seconds]
 foreach step $::env(STEPS) {
   switch $step {
@@ -25,7 +35,7 @@ foreach step $::env(STEPS) {
       # by up to 4% on 14 pins
       repair_design_unheld $mode -slew_margin 10 -cap_margin 10
     }
-    setup { repair_timing -setup -setup_margin 20 -repair_tns 100 }
+    setup { repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin 10 -allow_setup_violations }
   }
 }
@@ -34,6 +44,13 @@ check_placement
 utl::info FLW 61 "$stage repair ($mode, $corner: $::env(STEPS)) took [expr {[clock seconds] - $start}] s"
 
 global_connect
+foreach name $held {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 62 "$stage removed the port buffer $name"
+  }
+  $inst setDoNotTouch 1
+}
 check_supplies
 estimate_parasitics -placement
 report_clock_slack $build_dir/$stage.rpt
