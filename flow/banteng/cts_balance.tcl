@@ -7,24 +7,28 @@
 # This step takes delay buffers out of each branch's own chain until the branch's mean arrival at the slow
 # corner is as near as it can come to the partitions' mean, which is the latency the views give.
 
+# midway between the early and the late arrival, as the view's mean register latency is taken without derates
 proc balance_rise_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    utl::error FLW 70 "[get_full_name $pin] has no clock arrival"
+  set sum 0.0
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL"} {
+      utl::error FLW 70 "[get_full_name $pin] has no clock arrival"
+    }
+    set sum [expr {$sum + [$path arrival] * 1e12}]
   }
-  return [expr {[$path arrival] * 1e12}]
+  return [expr {$sum / 2}]
 }
 
-# the partition's internal clock latency, from its view's rising max_clock_tree_path
-proc balance_internal_latency {lib_file pin_name} {
+# the partition's internal clock latency: the mean over its registers, which its view gives in a comment; the
+# view's max_clock_tree_path is its latest register, 20 ps later
+proc balance_internal_latency {lib_file} {
   set handle [open $lib_file r]
   set text [read $handle]
   close $handle
-  set start [string first "    pin(\"$pin_name\") \{" $text]
-  set at [string first "timing_type : max_clock_tree_path;" $text $start]
-  if {$start < 0 || $at < 0 || ![regexp {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);} [string range $text $at [expr {$at + 400}]] -> value]} {
-    utl::error FLW 71 "$lib_file gives $pin_name no max_clock_tree_path"
+  if {![regexp {/\* mean clk_1g register latency: ([-0-9.]+) \*/} $text -> value]} {
+    utl::error FLW 71 "$lib_file gives no mean clk_1g register latency"
   }
   return $value
 }
@@ -56,7 +60,7 @@ proc balance_branch_of {iterm} {
 }
 
 proc balance_branches {clock_name partition_pins internal} {
-  report_checks -path_delay max -group_path_count 1 > /dev/null
+  report_checks -path_delay min_max -group_path_count 1 > /dev/null
 
   set partition_arrivals {}
   foreach pin $partition_pins {
@@ -176,7 +180,7 @@ proc balance_branches {clock_name partition_pins internal} {
 proc balance_pad {clock_name target buffer_master buffer_delay} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
-  report_checks -path_delay max -group_path_count 1 > /dev/null
+  report_checks -path_delay min_max -group_path_count 1 > /dev/null
 
   set latest [dict create]
   set parent [dict create]
@@ -307,6 +311,25 @@ foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
   }
 }
 
+# The clock port drives the trunk's root alone, and the top's own tree hangs below the root: the port's driving
+# cell took 44 ps at SS into three loads and 55 um of wire. The trunk's nets are twice the width and spacing,
+# which halves the resistance that set their delay (root to each side 102 ps at SS in release 1.0).
+set port_net [[$block findBTerm clk_1g] getNet]
+set root_net [[$block findInst clktrunk_root] findITerm Y]
+set root_net [$root_net getNet]
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clktrunk_root"} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach net [$block getNets] {
+  if {[string match clktrunk_* [$net getName]] || $net eq $port_net} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
 # the builder's buffers that served only the partitions are left without loads
 set removed 0
 while 1 {
@@ -335,7 +358,7 @@ while 1 {
 utl::info FLW 80 "partition clock pins on their own trunk; $removed idle tree buffers removed"
 estimate_parasitics -placement
 
-set internal_latency [balance_internal_latency [lindex [block_libraries $corner] 0] clk_1g]
+set internal_latency [balance_internal_latency [lindex [block_libraries $corner] 0]]
 utl::info FLW 74 "partition clock latency from its view: $internal_latency ps"
 estimate_parasitics -placement
 lassign [balance_branches clk_1g $partition_clock_pins $internal_latency] target taken

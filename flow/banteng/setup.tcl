@@ -8,6 +8,7 @@ set chain_count 4
 set chain_first_port 32
 set placement_density 0.45
 set repair_at_placement 1
+set max_wire_length 150
 set asynchronous_pins {u_port*/rst_n}
 
 proc pin_side {name} {
