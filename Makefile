@@ -137,10 +137,15 @@ own-checks:
 		|| status=1; \
 	exit $$status
 
+# The reports, own checks, census and hand-off views run side by side at fixed thread counts (at most 14 threads),
+# and the hand-off read-back after its views.
+REPORT_JOBS = -j 6 THREADS=2 REPORT_THREADS=2 CENSUS_THREADS=2
+
 signoff:
 	status=0; \
 	$(MAKE) -k -j 3 signoff-egress_port signoff-banteng || status=1; \
-	$(MAKE) -k own-checks signoff-reports || status=1; \
+	$(MAKE) -k $(REPORT_JOBS) own-checks signoff-reports hold-census handoff-final || status=1; \
+	$(MAKE) -k -j 3 handoff-check HANDOFF_THREADS=2 || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-egress_port signoff-banteng own-checks handoff
