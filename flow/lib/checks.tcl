@@ -131,9 +131,9 @@ proc repair_design_unheld {mode args} {
   }
 }
 
-# OpenRCX takes a cut's resistance from the technology, where the kit's LEF gives none, so the flow's extraction
-# had every via at 0 ohm while sign-off extracts with the kit's via values. On the top's register-file write
-# clock that hid 20 ps of hold at FF. The values are those of the kit's setRC.tcl, in kilohms there.
+# Sign-off sets each cut layer's resistance before it extracts, where the kit's LEF gives none, and the flow's
+# extraction does the same with the values of the kit's setRC.tcl (in kilohms there). On the release top and
+# partition the extracted timing came out the same with and without them.
 proc set_cut_resistances {} {
   global platform_dir
   set handle [open $platform_dir/setRC.tcl]
