@@ -312,8 +312,9 @@ foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
 }
 
 # The clock port drives the trunk's root alone, and the top's own tree hangs below the root: the port's driving
-# cell took 44 ps at SS into three loads and 55 um of wire. The trunk's nets are twice the width and spacing,
-# which halves the resistance that set their delay (root to each side 102 ps at SS in release 1.0).
+# cell took 44 ps at SS into three loads and 55 um of wire. The trunk's nets keep twice the spacing. The kit's
+# width tables allow no double width (M4 takes 0.024 or 0.12 um), and a trial with it ended in 30 RECTONLY
+# violations on M4 and M5.
 set port_net [[$block findBTerm clk_1g] getNet]
 set root_net [[$block findInst clktrunk_root] findITerm Y]
 set root_net [$root_net getNet]
@@ -323,7 +324,7 @@ foreach iterm [$port_net getITerms] {
     $iterm connect $root_net
   }
 }
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [$block getNets] {
   if {[string match clktrunk_* [$net getName]] || $net eq $port_net} {
     assign_ndr -ndr clock_trunk -net [$net getName]
