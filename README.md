@@ -24,6 +24,8 @@ script at c157305 reads the finish stage's register renames; the figures below c
   on 80 endpoints into the association register files; clock-pin slew and port skew fail on 8 fabric-ingress
   registers placed in the memory column; slew fails on 6 pins at SS; the die is 117,756 um2 against the goal of
   95,000. `--release` gives SIGNOFF FAIL with 26 checks passing (slack, clocks, electrical and goals fail, since open items count as failures there).
+  `banteng:slack` went into signoff/pending after the run, so the same databases give SIGNOFF OPEN (25 checks
+  passing; slack, clocks, electrical and goals open) from this repository's configuration.
 
 RTL was frozen at commit 3af670e. One change since, in the register bridge (14eafa4), follows a failing testbench
 run: a minimum-length core reset during a register write let a refused write take effect.
@@ -96,6 +98,30 @@ Open, each with its figure and cause in signoff/pending:
   61.2% routed against 58% within 3 points, top 17.1%) and the hand-off read-back (the partition views' missing
   wires). Scan shift, four-state reset, stamp latency, IR sum and the idle ratio pass.
 
+## Since release 1.0
+
+The flow has changed at the boundary and in the clock trees since release 1.0 (runs/boundary-and-clock-trials.rst).
+Release 1.1 is the next clean-checkout `make signoff`, and no figure above comes from the changed flow.
+
+- The partition's timing views read back their SPEF before `write_timing_model`, carry the derates into every
+  input's setup and hold value, limit every input to 100 ps of slew, and give the mean clk_1g register latency
+  (370.5 ps at SS on the release partition, whose latest register is at 413.9 ps against 399.2 in the view it was
+  released with).
+- `scan_en` takes a fanout tree at placement in place of repair's buffer chain (5.3 ns at shift SS in release 1.0).
+- The memories' clock pins hang beside the register tree, each group from one level above its nearest leaf buffer.
+- Registers of other units leave the memory column after global placement.
+- The clk_1g port drives the trunk's root alone, the trunk's nets keep double spacing, and the top's registers are
+  balanced to the partitions' mean register latency.
+- Input ports are buffered before repair, and the top buffers nets over 150 um at global route and in the ECO.
+- `make signoff` runs its reports, the hold census and the hand-off views side by side, then the hand-off read-back.
+
+In trials on copies of the release databases, the partition built with these changes signed off (SIGNOFF PASS,
+setup +0.4 ps at SS, 61.0% routed, 1,407 hold buffers), and a top rebuilt from its clock tree on the release
+partition passed hold at every corner, flat shift timing (+1,912.7 ps at SS) and port skew. It missed setup by
+1.2 ps on one endpoint after the ECO's reroute, clock-pin slew on 3 pins (72.1 ps at TT), slew on 5 pins of the
+register files' clk_reg feed (0.486 ns), and flat clk_1g insertion and skew across levels (636.1 and 107.0 ps at
+SS, with every partition register within 570 ps). signoff/pending carries these figures.
+
 ## Using the repository
 
 | Command | What it does |
@@ -106,8 +132,9 @@ Open, each with its figure and cause in signoff/pending:
 | `make model-check` | Checks the reference model against the published test vectors |
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `groute-LEVEL`, `droute-LEVEL`, `final-LEVEL` | Flow stages of `egress_port` or `banteng`, each saving a database under build/LEVEL; the top's stages after placement take the finished partition's views with `PARTITION_SOURCE=final` |
-| `make signoff` | Both levels to GDS with the ECO stage, `signoff run` on each, then the project's own checks: scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum, stamp latency and offset. The partition is built first with the top's synthesis beside it, and its sign-off run goes on beside the top's layout. Thread counts are fixed (`THREADS=14 TOP_THREADS=10` for the release run), since a stage repeats exactly only at the same count; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | Both levels to GDS with the ECO stage, `signoff run` on each, then side by side at 2 threads each: the project's own checks (scan shift, four-state reset, flat timing, clock skew, utilization and SLVT share, idle power ratio, IR sum, stamp latency and offset), the hold census and the hand-off views, and after them the hand-off read-back. The partition is built first with the top's synthesis beside it, and its sign-off run goes on beside the top's layout. Thread counts are fixed (`THREADS=14 TOP_THREADS=10` for the release run), since a stage repeats exactly only at the same count; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make handoff`, `handoff-final` | GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode of both levels under build/handoff; the partition's Liberty is the view the top was built and signed off with. `handoff-final` writes them from the finished databases as they stand, without remaking any stage |
+| `make hold-census` | Traces every hold buffer of both levels to the stage that inserted it and to its launching and capturing clock and unit, and times each class's worst path at that stage's corner and mode (runs/hold-census.rst); `hold-census-fails` must reject a missing stage and a build without hold buffers |
 | `make handoff-check`, `handoff-check-fails` | Reads both abstracts back in OpenROAD and the top's Liberty model in OpenSTA, and times every port of the model against flat timing of both final netlists at SS, TT and FF (runs/handoff.rst); the failing case must reject a slowed arc and a renamed pin |
 | `make scan-shift-LEVEL`, `four-state-LEVEL`, `flat-timing`, `clock-skew`, `utilization`, `idle-power-ratio`, `ir-sum`, `stamp-latency` | The project's own checks one by one; each has a `-fails` target that must reject a planted bad input |
 | `make stamp-offset` | The stamp offset at the ports by STA on both final netlists at SS, TT and FF (a figure without a limit) |
