@@ -378,3 +378,36 @@ Runs
      - 
      - 
      - handoff.rst
+   * - partition trial, views, scan_en tree, memory clocks, port buffers
+     - 4a2f9ae
+     - egress_port
+     - sign-off, SIGNOFF PASS
+     - +0.4 (SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 (route); drc pass
+     - die 21,141
+     - boundary-and-clock-trials.rst
+   * - top trial B, on the release partition
+     - af77fb1
+     - banteng
+     - sign-off, SIGNOFF FAIL (record); open slack, clocks, electrical, goals
+     - -1.2 (SS, 1 endpoint)
+     - -1.2
+     - +0.7 (flat FF)
+     - 0
+     - 0 (route); drc pass
+     - die 117,756
+     - boundary-and-clock-trials.rst
+   * - hold census, release 1.0 databases
+     - e13eec9
+     - both
+     - census
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - hold-census.rst
