@@ -238,8 +238,11 @@ top's registers lie 26 ps earlier at their latest. Their spread is the miss: 102
 The five slew misses are on the ``clk_reg`` net that feeds the register files' clock buffers. The nearest
 ``clk_reg`` leaf lies in the band, 29 to 81 um from the register files, so the net one level above it runs from
 the band down the memory column, and the clock stage split it (``clksplit_2``). ``wire6840`` is a buffer that
-``repair_clock_nets`` put on that net before the split. A feeder at the tree or a branch of its own for the
-memories is the next step; it was not tried.
+``repair_clock_nets`` put on that net before the split. Two feeders were tried from trial B's placed database to
+global route, where the net read 250.7 ps at ``wire6840/A`` and up to 170.1 ps at a memory buffer. A clock buffer
+at the parent net's driver for each group far from it left the two farthest groups at 235.8 and 189.3 ps. One
+halfway to each group put the four feeders on the parent net, and their inputs read 286 to 291 ps. Neither went
+into the flow. A branch of the memories' own from the clk_reg root is the next step.
 
 ECO margin
 ----------
