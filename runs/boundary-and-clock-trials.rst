@@ -249,4 +249,7 @@ ECO margin
 
 After trial B's reroute the flow's own final report read -11.8 ps at SS on ``scan_in[27]`` into port 3, a 500 um
 chain of seven buffers, where the ECO's last session had left +9.4 ps. The setup margin of the ECO's last session
-is now 25 ps (1fada01).
+is now 25 ps (1fada01). Trial B's last session and reroute were run again with it (4 threads): the session left
++25.9 ps, and after the reroute the same chain read -3.8 ps, so the reroute moved it by about 30 ps. Sign-off holds
+the scan inputs at 0 in the functional mode and does not time this chain, and no sign-off run was made on this
+database. Flat timing of trial B read the chain as passing.
