@@ -563,8 +563,11 @@ Each Liberty model serves one corner. The partition's models are the views that 
 written with ``test_mode`` high so that the divider muxes pass ``clk_1g``, which gives the transmit outputs and
 ``tx_clk`` one common path from ``clk_1g``. ``tx_clk`` leaves the model through one combinational clock arc. The top's
 models are written from its ``func`` constraints, read without their driving cell, with the extracted parasitics, and
-with each forwarded clock related to ``clk_1g``. The partition's models carry no wire parasitics (Open items), and
-the top's models contain them, so the read-back check finds the top's models faster than flat timing. Timing of the association,
+with each forwarded clock related to ``clk_1g``. The partition's models of release 1.0 carry no wire parasitics
+(Open items), and the top's models contain them, so the read-back check finds the top's models faster than flat
+timing. Since 96838ba the flow writes the partition's models from their extracted parasitics, adds the derates to
+every input's setup and hold value, and limits every input pin to 100 ps of slew, which the integrating level must
+meet (runs/boundary-and-clock-trials.rst). Timing of the association,
 packet-number and bank macros rests on a typical-only model derated by 10%, so figures that depend on them are
 estimates. The measured stamp latency, the idle power ratio and the sign-off status are reported in the README.
 
@@ -572,7 +575,8 @@ Open items
 ----------
 
 Every row of signoff/pending stands below with its figure from release 1.0. The first part of each key is the level
-whose sign-off check fails, and a key without a level is one of the block's own checks.
+whose sign-off check fails, and a key without a level is one of the block's own checks. signoff/pending also gives
+the figures of the trials since release 1.0.
 
 .. list-table::
    :header-rows: 1
