@@ -331,12 +331,18 @@ foreach net [$block getNets] {
   }
 }
 
-# the builder's buffers that served only the partitions are left without loads
+# the builder's buffers that served only the partitions are left without loads. Only clock buffers go: the
+# input port buffers are held, and the one at reg_addr[1], which has no load, stopped the release 1.1
+# attempt's tree stage (ODB-0362) once the placement stage buffered every input.
 set removed 0
 while 1 {
   set idle {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
