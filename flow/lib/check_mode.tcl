@@ -19,24 +19,10 @@ if {$mode eq "shift"} {
   utl::info FLW 151 "scan_en: [fanout_flatten $enable_net] placement buffers removed"
   build_fanout_tree $enable_net 24 BUFx12f_ASAP7_75t_R scan_en_tree
   estimate_parasitics -placement
-  # The port buffers are dont_touch against later repair's buffer removal. repair_design stops on a net whose
-  # only load is held (RSZ-3006 at the top's scan_in[23], whose load wire4336 the placement's repair had put at
-  # the port and buffer_bare_inputs then held), so they are freed for it and held again after, as in repair.
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held [$inst getName]
-    }
-  }
+  # held port buffers are freed for repair_design (free_held in checks.tcl)
+  set held [free_held]
   repair_design
-  foreach name $held {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 157 "the shift check's repair removed the port buffer $name"
-    }
-    $inst setDoNotTouch 1
-  }
+  hold_again $held "the shift check's repair"
   detailed_placement
   check_placement
   global_connect

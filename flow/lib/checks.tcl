@@ -120,6 +120,32 @@ proc report_clock_slack {report} {
 
 # Case analysis holds the test ports, and repair leaves a held net alone, while the slew and capacitance limits
 # hold on it all the same: test_mode's own pin read 0.416 ns at the top. Repair runs with the hold lifted.
+# The port buffers are dont_touch against repair's buffer removal. repair_design stops on a net whose only
+# load is held (RSZ-3006): at the top, the placement's repair put wire buffers as the only loads of some input
+# ports (scan_in[23], net6806), which buffer_bare_inputs then held, and the shift check and the global route
+# stage stopped there in the release 1.1 attempt. free_held frees every held cell and returns their names;
+# hold_again holds them again and stops if one is gone.
+proc free_held {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held [$inst getName]
+    }
+  }
+  return $held
+}
+
+proc hold_again {held stage} {
+  foreach name $held {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 157 "$stage removed the port buffer $name"
+    }
+    $inst setDoNotTouch 1
+  }
+}
+
 proc repair_design_unheld {mode args} {
   set held [dict get {func {test_mode 0 scan_en 0} shift {test_mode 1}} $mode]
   foreach {port value} $held {

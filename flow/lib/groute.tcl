@@ -18,7 +18,9 @@ report_clock_slack $build_dir/groute_unrepaired_slack.rpt
 # length that placement estimated: at the top, one from the memory column to the band read 96 fF and cost
 # 830 ps. Legalising then moves cells, whose nets are routed again.
 set_dont_use $dont_use_cells
+set held [free_held]
 repair_design_unheld func -slew_margin 10 -cap_margin 10 {*}[expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+hold_again $held "the global route stage's repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 global_route -start_incremental
 buffer_bare_inputs BUFx4_ASAP7_75t_R
