@@ -101,7 +101,9 @@ set pins [net_pins]
 
 # Slew and capacitance on the extracted routes: the first route had sized nets on global-route parasitics,
 # and 21 pins of the partition ended over the slew limit at SS (33 at FF) after the reroute. The margin is in
-# percent of the limit. Timing margins in ps: both keep a little for the routing of new nets, and of every net
+# percent of the limit: with 15%, the release 1.1 attempt's partition ended with 12 loads of one 71-load net
+# (place6669, a BUFx24) at up to 0.3256 ns at FF after the reroute, which every net goes through, so slew keeps
+# 25% (the same partition's ECO with 25% ended at 0.3091 ns there). Timing margins in ps: both keep a little for the routing of new nets, and of every net
 # once the router starts afresh. A setup margin of 0 left the top at -5.8 ps, and one of 5 ps left a 500 um
 # scan input chain at -11.8 ps after the reroute (+9.4 ps before it), so setup keeps 25 ps.
 # The port buffers are dont_touch against repair's buffer removal, which these sessions skip. Hold repair
@@ -123,7 +125,7 @@ set start [clock seconds]
 global_route -start_incremental
 foreach step $::env(STEPS) {
   switch $step {
-    design { repair_design_unheld $mode -slew_margin 15 -cap_margin 10 {*}$wire_limit }
+    design { repair_design_unheld $mode -slew_margin 25 -cap_margin 10 {*}$wire_limit }
     hold { repair_timing -hold -hold_margin 5 }
     setup { repair_timing -setup -setup_margin 25 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
   }
