@@ -411,3 +411,69 @@ Runs
      - 
      - 
      - hold-census.rst
+   * - release 1.1 attempt 1, clean checkout
+     - a15b696
+     - egress_port
+     - sign-off, SIGNOFF FAIL (electrical: slew 0.3256 ns at FF on 12 pins)
+     - +7.2 (SS)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 (route); drc pass
+     - die 21,141
+     - release-1.1.rst
+   * - release 1.1 attempt 1, clean checkout
+     - a15b696
+     - banteng
+     - stopped in the shift check after placement (RSZ-3006)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1.1.rst
+   * - top trials C and D, clock balance at the tree stage
+     - a15b696 with the trial's change
+     - banteng
+     - global route
+     - -36.1 and -40.9 (SS, global route)
+     - 
+     - -73.7 (trial D)
+     - 0
+     - 
+     - 
+     - clock-rebalance-trials.rst
+   * - top trial E, clock balance in the ECO
+     - a15b696 with the trial's change
+     - banteng
+     - final (flow's own report)
+     - -24.5 (SS, 3 endpoints)
+     - -51.6
+     - +7.0 (SS)
+     - 0
+     - 0 (route)
+     - 
+     - clock-rebalance-trials.rst
+   * - partition ECO again, slew margin 25%
+     - cca7757
+     - egress_port
+     - final; sign-off parasitics and electrical PASS
+     - 
+     - 
+     - 
+     - 0
+     - 0 (route)
+     - die 21,141
+     - release-1.1.rst
+   * - partition from placement, scan chains by clock gate
+     - f8afc58
+     - egress_port
+     - global route (utilization 60.7%)
+     - +10.1 (SS, global route)
+     - 0
+     - 
+     - 0
+     - 
+     - die 21,141
+     - release-1.1.rst

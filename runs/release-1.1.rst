@@ -1,0 +1,97 @@
+Release 1.1
+===========
+
+Release 1.1 is one clean-checkout ``make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record``, unattended,
+at one commit. It has not been made yet. This record keeps each attempt, what stopped it and what was changed
+before the next one.
+
+Attempt 1, at a15b696
+---------------------
+
+A fresh clone of a15b696, with the locked limits beside it, ran from 11:40 to 14:12. make stopped with exit 2:
+the partition was built and signed off, the top stopped in its shift check after placement, and the report
+sessions then failed for want of the top's files. No file of the clone was changed during the run.
+
+.. list-table:: Partition stages (14 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Time
+   * - Synthesis (74,508 cells)
+     - 11:42
+     - 2 minutes
+   * - Floorplan and placement, shift check
+     - 12:08
+     - 26 minutes
+   * - Clock tree and five repair sessions
+     - 12:22
+     - 14 minutes
+   * - Global route
+     - 12:25
+     - 2 minutes
+   * - Detailed route
+     - 12:47
+     - 22 minutes
+   * - ECO sessions (21 cells) and reroute (1,207 s, 0 violations)
+     - 13:28
+     - 41 minutes
+   * - Finish, GDS, abstract and three timing views
+     - 13:39
+     - 11 minutes
+   * - Sign-off run
+     - 14:06
+     - 27 minutes
+
+The partition's sign-off run ended **SIGNOFF FAIL**, 27 checks passing, failed: electrical. Slew at FF exceeded
+0.32 ns on 12 loads of one net (``net6669``, 71 loads, driven by the BUFx24 ``place6669``), worst ``_133986_/A2``
+at 0.3256 ns; at SS the same pin read 0.3027 ns. Every other item passed: setup +7.2 ps at SS, hold +4.4 ps at FF,
+shift setup +3,880.8 ps, clock-pin slew 35.4 ps, IR drop 0.241%, power 25.19 mW, cell area 11,086.7 um2, wire
+442,268 um. The ECO's slew repair keeps 15% of the limit on the routes it extracts, and its last step routes every
+net again; this net grew past that margin in the reroute.
+
+The top's shift check stopped on ``[ERROR RSZ-3006] Failed to insert buffer before loads for net scan_in[23]``:
+the placement's repair had put a buffer (``wire4336``) as the only load of that port, ``buffer_bare_inputs`` then
+held it, and the shift check's ``repair_design`` could not buffer a net whose only load is held.
+
+Own checks that ran on the partition: scan shift PASS (8 chains), four-state PASS (7 control outputs), hold census
+1,407 buffers (1,219 at FF repair), utilization 61.0% routed (FAIL: 58% within 3 points, 0.00 points over after
+rounding), SLVT 5.5%. The top's checks, flat timing, clock skew, IR sum and the hand-off read-back did not run.
+
+Changes after attempt 1
+-----------------------
+
+Each change was run on attempt 1's databases, from the stage it changes, in copies of the repository at fixed
+thread counts; none of these runs is a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Run on attempt 1's databases
+   * - c365c55, 748fd83
+     - The shift check and the global route stage free the held port buffers around ``repair_design`` and hold
+       them again after (``free_held`` and ``hold_again`` in flow/lib/checks.tcl)
+     - The top's shift check passes on attempt 1's placement (175 scan_en tree buffers, as in trial B). The
+       global route stage had stopped next, on ``RSZ-3006`` at ``net6806`` (only load the held ``wire4341``),
+       and passes with the change: setup +12.1 ps, hold -16.2 ps before the repair sessions' FF hold is counted
+       (global-route parasitics, SS)
+   * - f38a4ff
+     - The top's tree stage removes only unloaded clock buffers after drawing the trunk
+     - The stage had stopped on ``ODB-0362`` at the held, unloaded ``port_buffer_reg_addr_1``; it now removes the
+       same 4 tree buffers as trial B
+   * - cca7757
+     - The ECO's slew repair keeps 25% of the limit (15% before)
+     - The partition's ECO sessions and reroute again from attempt 1's routed database: 37 buffers in all (21
+       before), 0 route violations; sign-off's parasitics and electrical checks pass (worst slew 0.3091 ns at FF
+       on the same pin, 0.3256 before); utilization 61.0%, unchanged
+   * - f8afc58
+     - Scan chains are grouped by clock gate within each clock domain before the serpentine
+     - The partition from placement on attempt 1's floorplan: FF hold repair inserted 426 buffers (1,219 in
+       attempt 1); at global route, utilization 60.7% (61.0% in attempt 1), wire length 584,940 um (584,750) and
+       setup +10.1 ps (+10.1 ps)
+
+Both stops need a net whose only load is a held buffer and which repair then wants to buffer. They did not occur in
+trials A and B, which were placed against the release 1.0 partition's abstract; why repair picked these nets only
+on the new partition's pins was not traced.

@@ -114,6 +114,17 @@ Release 1.1 is the next clean-checkout `make signoff`, and no figure above comes
   balanced to the partitions' mean register latency.
 - Input ports are buffered before repair, and the top buffers nets over 150 um at global route and in the ECO.
 - `make signoff` runs its reports, the hold census and the hand-off views side by side, then the hand-off read-back.
+- Scan chains are grouped by clock gate before their serpentine, which cut the partition's FF hold buffers from
+  1,219 to 426 at repair (utilization 60.7% at global route, 61.0% before).
+- The ECO's slew repair keeps 25% of the limit, and the shift check and global route stage free the held port
+  buffers around `repair_design`, as the repair and ECO sessions do.
+
+The first attempt at release 1.1 (runs/release-1.1.rst), a clean checkout of a15b696, did not finish: the partition
+ended SIGNOFF FAIL on slew at FF (12 pins of one 71-load net, 0.3256 ns after the final reroute), and the top stopped
+in its shift check after placement (RSZ-3006 on a net whose only load was a held port buffer). The changes above
+mend both, and a third stop behind them in the global route stage; each was run again on that attempt's databases.
+The top's late registers are the assoc lookup's gated branch, whose tree nets cross the memory column
+(runs/clock-rebalance-trials.rst); three ways of rebalancing them were tried and none was kept.
 
 In trials on copies of the release databases, the partition built with these changes signed off (SIGNOFF PASS,
 setup +0.4 ps at SS, 61.0% routed, 1,407 hold buffers), and a top rebuilt from its clock tree on the release
