@@ -95,3 +95,36 @@ thread counts; none of these runs is a release run.
 Both stops need a net whose only load is a held buffer and which repair then wants to buffer. They did not occur in
 trials A and B, which were placed against the release 1.0 partition's abstract; why repair picked these nets only
 on the new partition's pins was not traced.
+
+Both levels with the changes, on attempt 1's databases
+------------------------------------------------------
+
+Two runs show what the changed flow gives before the next attempt. Neither is a release run.
+
+The top was built again from attempt 1's placement to GDS at 748fd83's flow with cca7757's ECO margin (5 threads,
+the shift check from attempt 1's placement, then the tree stage onwards), against attempt 1's partition views. Its
+scan chains are attempt 1's (stitched before f8afc58).
+
+- Global route: setup +12.1 ps. Detailed route 1,896 s; ECO 794 cells, 0 route violations; the flow's final
+  report at SS: setup +17.0 ps, hold +11.8 ps.
+- Hold buffers (repair logs): 664 at SS, 1,729 at FF, 109 in shift, 359 in the ECO; 2,861 in all (trial B 3,636,
+  release 1.0 5,073).
+- ``signoff run --only parasitics,slack,clocks,electrical``: setup +22.2 ps; hold -1.7 ps at FF on 1 endpoint (a
+  scan link, ``port_cfg_wdata[28]/QN`` to ``port_cfg_wdata[21]/SI``) and -3.4 ps in shift FF on 2 register-bridge
+  endpoints; port skew passes; clock-pin slew 79.7 ps at TT on 8 pins (``u_tod_counter.tod_bus[46]`` worst); slew
+  over 0.32 ns on 12 pins at SS, worst ``wire10408/A`` 0.4543 ns and ``u_register_unit.u_reg_block.bridge_addr[12]/SI``
+  0.4384 ns on two data nets, ``clksplit_2/A`` 0.3485 ns on the register files' ``clk_reg`` feed, and the ``tod``
+  inputs of port 1 against the views' 100 ps (115.7 ps worst).
+- Flat timing func SS passes. Flat clk_1g at SS: top registers 491.6 to 610.1 ps, partitions 489.9 to 534.2 ps;
+  insertion 610.1 ps and skew across levels 120.2 ps both miss. The registers over 600 ps are again the assoc
+  lookup branch's, 90 registers on its leaf buffers 2 to 12 as in trial B (runs/clock-rebalance-trials.rst); the rest
+  of the top lies at 491.6 to 584.8 ps.
+
+The partition was built again from attempt 1's floorplan at f8afc58's flow (8 threads): utilization 60.7% routed
+(PASS), 569 hold buffers in the repair and ECO logs (1,407 in attempt 1), ECO 37 buffers and 0 route violations,
+the flow's final report setup +12.5 ps; the scan-shift check passes on its netlist with the chains grouped by clock
+gate. Its sign-off ran in two parts: make had removed the copy's synthesis netlist as an intermediate file, so the
+whole run stopped with errors in size, equiv and gatesim and its record check lacked ``synth_cells``; a second run,
+``--only size,equiv,gatesim``, passed those three. Every other check passed in the first run: setup +6.0 ps at SS,
+hold +5.3 ps, shift setup +3,910.0 ps, clock-pin slew 35.6 ps, IR drop 0.243%, power 25.18 mW, drc and lvs, and the
+record's other 17 figures within 2% of release 1.0's.

@@ -477,3 +477,25 @@ Runs
      - 
      - die 21,141
      - release-1.1.rst
+   * - top on attempt 1's placement and partition, with the fixes
+     - 748fd83 and cca7757
+     - banteng
+     - final; sign-off slack, clocks, electrical open (run with --only)
+     - +22.2 (SS)
+     - 0
+     - -3.4 (shift FF, 2 endpoints)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - release-1.1.rst
+   * - partition from attempt 1's floorplan, with the fixes
+     - f8afc58
+     - egress_port
+     - sign-off: every check passes over two runs (size, equiv and gatesim in the second)
+     - +12.5 (SS, flow's report)
+     - 0
+     - 
+     - 0
+     - 0 (route)
+     - die 21,141
+     - release-1.1.rst

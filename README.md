@@ -126,6 +126,12 @@ mend both, and a third stop behind them in the global route stage; each was run 
 The top's late registers are the assoc lookup's gated branch, whose tree nets cross the memory column
 (runs/clock-rebalance-trials.rst); three ways of rebalancing them were tried and none was kept.
 
+Built again with the changes on that attempt's databases, the partition reads 60.7% routed with 569 hold buffers
+and passes every sign-off check (in two runs; setup +6.0 ps, hold +5.3 ps), and the top (on the attempt's partition views) passes setup (+22.2 ps) and flat func SS timing
+but misses hold by 1.7 ps at FF on one scan link and 3.4 ps in shift FF, clock-pin slew (79.7 ps at TT on 8 pins),
+slew on 12 pins (0.4543 ns worst, on a data net; the clk_reg feed at 0.3485 ns), and flat clk_1g insertion and skew across levels (610.1 and
+120.2 ps at SS, again on the assoc lookup branch), with 2,861 hold buffers.
+
 In trials on copies of the release databases, the partition built with these changes signed off (SIGNOFF PASS,
 setup +0.4 ps at SS, 61.0% routed, 1,407 hold buffers), and a top rebuilt from its clock tree on the release
 partition passed hold at every corner, flat shift timing (+1,912.7 ps at SS) and port skew. It missed setup by
