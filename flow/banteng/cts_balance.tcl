@@ -365,6 +365,67 @@ while 1 {
 utl::info FLW 80 "partition clock pins on their own trunk; $removed idle tree buffers removed"
 estimate_parasitics -placement
 
+# The tree builder's clustering leaves a few registers on leaf nets far from them: in the release 1.1 run,
+# cfg_rdata[110] hung 127 um from its leaf buffer, and the pins of that net had clock-pin slew up to 152.3 ps at
+# TT after routing. A register more than 40 um from its leaf buffer moves to the nearest leaf net of its own
+# branch, so that it stays behind the same clock gate and delay buffers.
+proc rehang_stray_sinks {limit_um} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set strays {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set branch [lindex [balance_branch_of [lindex $sinks 0]] 0]
+    dict lappend leaves $branch $driver
+    lassign [$driver getLocation] x y
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $limit_um * 1000} {
+        lappend strays [list $iterm $branch [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
+      }
+    }
+  }
+  set moved 0
+  foreach stray $strays {
+    lassign $stray iterm branch distance
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set nearest ""
+    foreach leaf [dict get $leaves $branch] {
+      lassign [$leaf getLocation] x y
+      set each [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$nearest eq "" || $each < [lindex $nearest 1]} {
+        set nearest [list $leaf $each]
+      }
+    }
+    lassign $nearest leaf nearest_distance
+    if {$nearest_distance >= $distance - $limit_um * 500} {
+      continue
+    }
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+    utl::info FLW 160 [format "%s moves from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] $old \
+      [expr {$distance / 1000.0}] [[[$leaf findITerm Y] getNet] getName] [expr {$nearest_distance / 1000.0}]]
+    incr moved
+  }
+  return $moved
+}
+utl::info FLW 160 "[rehang_stray_sinks 40] registers moved to a nearer leaf net"
+
 set internal_latency [balance_internal_latency [lindex [block_libraries $corner] 0]]
 utl::info FLW 74 "partition clock latency from its view: $internal_latency ps"
 estimate_parasitics -placement

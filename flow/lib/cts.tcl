@@ -75,10 +75,30 @@ proc split_long_clock_nets {limit_um} {
       $load disconnect
       $load connect $load_net
     }
-    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $load_net
-    utl::info FLW 66 [format "%s: %d loads up to %.0f um from its driver take %s at their middle" \
-      [$net getName] [llength $loads] [expr {$far / 1000.0}] $name]
+
+    # The feed to the new buffer is as long as the loads were far: at the top, clksplit_2 took the clk_reg
+    # memories' clock 167 um from the band at 0.348 ns of slew at SS. Such a feed gets repeaters at most 100 um
+    # apart.
+    set middle_x [expr {$sum_x / [llength $loads]}]
+    set middle_y [expr {$sum_y / [llength $loads]}]
+    set feed [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y)}]
+    set repeaters [expr {max(0, int(ceil($feed / 100000.0)) - 1)}]
+    set input $net
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set fraction [expr {double($step) / ($repeaters + 1)}]
+      set repeater [odb::dbInst_create $block $master ${name}_feed_$step]
+      $repeater setLocation [expr {int($driver_x + ($middle_x - $driver_x) * $fraction)}] \
+        [expr {int($driver_y + ($middle_y - $driver_y) * $fraction)}]
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $input
+      set input [odb::dbNet_create $block ${name}_feed_${step}_net]
+      $input setSigType CLOCK
+      [$repeater findITerm Y] connect $input
+    }
+    [$buffer findITerm A] connect $input
+    utl::info FLW 66 [format "%s: %d loads up to %.0f um from its driver take %s at their middle, %d repeaters before it" \
+      [$net getName] [llength $loads] [expr {$far / 1000.0}] $name $repeaters]
     incr split
   }
   return $split
