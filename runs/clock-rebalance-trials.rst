@@ -69,8 +69,81 @@ Trials
        count are worse
 
 The next attempt at the spread keeps the assoc lookup's tree on one side of the column, or balances on the global
-route's parasitics after the placement is repaired; neither has been tried. The ``clk_reg`` feed needs a route
-that stays in one channel, which none of these trials changed.
+route's parasitics after the placement is repaired. The ``clk_reg`` feed needs a route that stays in one channel,
+which none of these trials changed. Trials F to H below take up both.
+
+Second round: the tree on one side of the column
+------------------------------------------------
+
+The release 1.1 run (attempt 2 of runs/release-1.1.rst) met flat clk_1g insertion and skew across levels with the
+flow unchanged (top registers 476.3 to 566.3 ps at SS), so the spread above belongs to the rebuilt top on attempt
+1's partition views and scan chains. Its other misses remain: clock-pin slew on the leaf net of one register far
+from its leaf buffer, and slew on nets from the band into the west channel. The trials below ran beside the release
+run, from the rebuilt top's placement or floorplan, at 2 to 5 threads.
+
+The routes of the late lookup nets show the cause. ``clknet_4_2__leaf_clk_lookup``, driven from the east side of
+the register-file stack at y = 150 um to loads west of it at y = 129 to 161 um, has a guide of 57 um on M4 and
+143 um on M5: it runs down to y = 93 um, crosses below the register files and comes back up, since over the stack
+only M6 runs east to west and 25 to 40 nets cross each 5 um of it. Between port 1 (east edge x = 219.0 um) and the
+packet-number memory (west edge x = 230.3 um, pins facing west) the channel is 11.3 um wide, and nets from the band
+into the west channel pass there: a delay-buffer net of 82 um between pins had a 322 um guide round the column.
+
+Each trial was judged first by a global route of its tree stage database, with global-route parasitics, over the
+top's 3,616 clk_1g registers (SS; the figures are the minimum, the 1st percentile, the median, the 99th percentile
+and the maximum, in ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Global route estimate
+     - Outcome
+   * - Rebuilt top
+     - none (baseline, attempt 1's placement)
+     - 220.5, 541.4, 563.9, 652.9, 655.9; the latest 100 on lookup leaves; setup before repair -146.7 ps
+     - 
+   * - F
+     - Before the tree, a clock gate whose registers lie on both sides of the memory column gets a copy at the
+       middle of its west registers, which take their clock from it (147 lookup registers)
+     - 197.9, 530.5, 580.4, 732.0, 734.1; lookup leaves no longer latest, but the staging branch's delay-buffer
+       net took the 322 um route above and reached 734 ps
+     - Not kept alone
+   * - G
+     - After the tree, a register more than 40 um from its leaf buffer moves to the nearest leaf net of its own
+       branch (21 registers, ``u_tod_counter.tod_bus[46]`` from 126 um to 9 um); a long clock net's split buffer
+       gets repeaters at most 100 um apart on its feed (one on each clk_reg feed)
+     - 226.6, 527.9, 555.0, 648.4, 651.1; lookup leaves latest, as in the baseline
+     - Routed to the end and kept (below)
+   * - H
+     - The packet-number memory centred over the register files, which widens both channels beside it to
+       19.7 um; with F (289 registers west) and G
+     - 197.2, 537.9, 554.0, 602.1, 605.2; header leaves latest; setup -39.8 ps after the global route stage's
+       repair (baseline +12.1 ps)
+     - Routed to the end; rejected
+   * - H without F
+     - The packet-number memory centred, with G
+     - 196.5, 523.9, 544.2, 680.3, 681.8; lookup leaves latest
+     - Not routed
+
+Trial G was routed and repaired to the end at 5 threads: the ECO added 603 cells (the rebuilt top's 794) and routed
+clean, and its last report read setup +26.3 ps and hold +12.5 ps. Sign-off's parasitics, slack, clocks and electrical
+checks then passed every slack item (setup +21.0 ps at SS, hold +3.5 ps; the rebuilt top had hold -1.7 ps at FF, at
+``port_cfg_wdata[21]``, a register that G moved, and -3.4 ps in shift FF) and every clock item, clock-pin slew included (79.7 ps on 8
+pins before). Slew still fails on 3 pins at SS: port 1's ``tod[52]`` input at 0.1219 ns against the view's 0.1 ns
+and ``_16407_/B`` at 0.3374 ns (12 pins before, 0.4543 ns worst). Flat timing at SS passes, but the flat clock-skew
+check at SS still misses on this placement: top registers 483.9 to 616.3 ps, partitions from 507.0 ps, insertion
+616.3 ps and skew across levels 132.4 ps (the rebuilt top: 491.6 to 610.1 ps), since G leaves the lookup branch as
+it was. G's changes are kept (580b3ca); they come after
+the release 1.1 run and have not been through a release run.
+
+Trial H was routed and repaired to the end at 4 threads: the ECO added 860 cells and routed clean, and its last
+report read setup +25.9 ps. Sign-off's parasitics, slack, clocks and electrical checks then read setup -695 ps at SS
+on 126 endpoints of the register bridge, hold -21.9 ps at FF on 24 scan links, and slew up to 1.667 ns on 135 pins.
+The worst, ``net10096`` (21 loads in the west channel at y = 178 to 193 um, driven from ``wire10100`` in the band
+above port 1), shows that the west channel still took the band's nets badly after the reroute; where its route ran
+was not traced. Trial H is not kept.
+
 
 Scripts: the trials ran the flow's stage scripts from copies of the repository with the changes above; the
 latency dumps were made in OpenSTA with scripts/flat_design.tcl's reader. The copies are not part of the

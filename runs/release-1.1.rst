@@ -2,8 +2,8 @@ Release 1.1
 ===========
 
 Release 1.1 is one clean-checkout ``make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record``, unattended,
-at one commit. It has not been made yet. This record keeps each attempt, what stopped it and what was changed
-before the next one.
+at one commit. Attempt 2, at 713a7cc, ran to the end. This record keeps each attempt, what stopped or failed in it
+and what was changed after it.
 
 Attempt 1, at a15b696
 ---------------------
@@ -128,3 +128,120 @@ whole run stopped with errors in size, equiv and gatesim and its record check la
 ``--only size,equiv,gatesim``, passed those three. Every other check passed in the first run: setup +6.0 ps at SS,
 hold +5.3 ps, shift setup +3,910.0 ps, clock-pin slew 35.6 ps, IR drop 0.243%, power 25.18 mW, drc and lvs, and the
 record's other 17 figures within 2% of release 1.0's.
+
+Attempt 2, at 713a7cc
+---------------------
+
+A fresh clone of 713a7cc, with the locked limits beside it, ran from 17:35 to 20:46 without any file of the clone
+being changed. make ended with exit 2 after every stage, both sign-off runs and every report had run, because the
+hand-off read-back failed (it runs last).
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+   * - Partition synthesis (74,508 cells), floorplan, placement and shift check
+     - 17:52
+   * - Partition tree, repair sessions and global route
+     - 18:02
+   * - Partition detailed route, ECO sessions and reroute (0 violations), finish, views
+     - 18:48
+   * - Top floorplan to global route
+     - 19:03
+   * - Top detailed route, ECO (458 cells) and reroute (917 s, 0 violations), finish
+     - 19:41
+   * - Partition sign-off (beside the top's layout); top sign-off
+     - 19:06; 20:11
+   * - Own checks, hold census, hand-off views and read-back
+     - 20:46
+
+``egress_port`` ended **SIGNOFF PASS**, 28 checks passing: setup +6.0 ps at SS, hold +6.0 ps at FF (record
++5.3 ps), shift setup +3,910 ps, clock-pin slew 35.6 ps at TT, slew 0.2691 ns at worst (FF), IR drop 0.243%,
+power 25.18 mW, drc, lvs and mutants pass.
+
+``banteng`` ended **SIGNOFF FAIL**, 25 checks passing; failed: slack; open: clocks, electrical, goals. Every slack
+item passed (setup +19.2 ps at SS, hold +0.5 ps at FF in both modes, shift setup +3,888 ps), so the pending row
+``banteng:slack`` matched nothing and signoff failed the check for it. The row was removed (4839cf3) and the top's
+sign-off run again on the same databases, with nothing else changed: **SIGNOFF OPEN**, 26 checks passing (slack 42
+of 42 items), open: clocks, electrical, goals, and a record equal to the release run's. The open items:
+
+- Clock-pin slew 152.3 ps at TT on 9 of 4,019 pins, all on ``clknet_leaf_62_clk_1g_regs``, whose leaf buffer the
+  tree builder gave ``cfg_rdata[110]`` 127 um away. Port skew passes (24.5 ps at SS).
+- Slew over 0.32 ns on 13 pins at SS, worst ``place6360/A`` 0.5386 ns: net9751 runs from ``wire9755`` in the band
+  above port 1 down the west channel, through the 11.3 um gap between port 1 and the packet-number memory.
+- Die area 117,756 um2 against 95,000 (runs/banteng-outline.rst).
+
+From the clock-skew report at SS (ps)::
+
+    level    domain   registers      min      max     skew insertion   skew
+    top      clk_1g        3612    476.3    566.3     90.0       600      -
+    top      clk_reg        413    408.1    526.3    118.2         -      -
+    u_port0  clk_1g       10113    506.9    537.6     30.7       600     80
+    u_port3  clk_1g       10113    492.9    523.6     30.7       600     80
+    clk_1g across levels: skew 90.0, budget 100
+    CLOCK SKEW PASS func SS
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - PASS in func and shift at SS and FF: clk_1g setup +12.5 ps at SS, hold +0.5 ps at FF
+   * - Clock skew
+     - PASS: clk_1g top registers 476.3 to 566.3 ps at SS and partitions 492.9 to 537.6 ps, insertion 566.3 ps,
+       skew across levels 90.0 ps (72.3 ps at FF); divided clocks 481.3 to 532.3 ps; crossings 20.8 ps at most
+   * - Utilization
+     - ``egress_port`` 60.7% routed PASS; ``banteng`` 17.3% FAIL (outline); SLVT 5.5% and 3.9%
+   * - IR sum
+     - PASS, 0.614% (partition 0.243%, top 0.371%)
+   * - Idle power ratio
+     - PASS, 10.3% at SS (12.27 over 118.58 mW), 8.2% at TT, 8.1% at FF
+   * - Scan shift, four-state
+     - PASS at both levels (8 and 4 chains; 7 and 21 control outputs)
+   * - Stamp latency
+     - FAIL: every run of the top-level bench on the two final netlists ends BENCH FAIL, so no stamp is measured
+   * - Stamp offset
+     - 15,951.1 to 15,965.1 ps at SS (spread 14.0 ps), 15,962.9 to 15,975.6 at TT, 15,967.7 to 15,979.6 at FF
+   * - Hand-off read-back
+     - FAIL: abstracts read back and match; the top's Liberty model lies outside the tolerance on 1,049 of 1,494
+       port figures at SS (1,057 at TT, 1,066 at FF)
+   * - Hold census
+     - ``egress_port`` 569 buffers (141 SS, 428 FF); ``banteng`` 2,202 (815 SS, 1,204 FF, 90 shift FF in repair;
+       60 FF and 33 shift FF in the ECO)
+
+Each gate-level run of the stamp-latency check fails the same way: bit 0 of byte 4 of every frame leaves every port
+low (``got d4dd21f6952b19b4 expected d5dd21f6952b19b4``). signoff's gatesim passes all 24 runs on the same two
+netlists, and the idle-power check's bench, also on both, passes its workload and idle runs. Built again with the
+idle-power check's cell models in place of the Liberty models that Yosys writes for the stamp check, the ``mixed``
+run from seed 1 passes on the same netlists, so the fault is in the check's own cell models and not in the
+netlists. A Yosys equivalence check of the two model sets, cell type by cell type over the 175 types in the
+netlists, found no difference in function. With the check's models for one quarter of the types and the other
+models for the rest, only the quarter holding the scan flops failed, and within it only the group of the five scan
+flop types (SDFHx1 to SDFHx4). A race of the zero-delay simulation is the likely cause: the partitions' divided
+clocks come from registers, so their flops fire after the clk_1g flops have updated in the same time step, and which
+value they take depends on the order in which the simulator evaluates the two models' processes. This was not
+confirmed, and the check stays as it is, failing, with its row in signoff/pending.
+
+.. list-table:: Hold buffers and clock insertion against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 attempt 2
+   * - Hold buffers, partition
+     - 1,873
+     - 569
+   * - Hold buffers, top
+     - 5,073
+     - 2,202
+   * - clk_1g at SS, top registers (flat)
+     - 545.1 to 661.9 ps
+     - 476.3 to 566.3 ps
+   * - clk_1g at SS, partition registers (flat)
+     - 584.6 to 619.8 ps
+     - 492.9 to 537.6 ps
+   * - clk_1g skew across levels, SS and FF
+     - 116.9 and 109.6 ps
+     - 90.0 and 72.3 ps

@@ -499,3 +499,58 @@ Runs
      - 0 (route)
      - die 21,141
      - release-1.1.rst
+   * - release 1.1 attempt 2, clean checkout
+     - 713a7cc
+     - egress_port
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +6.0 (SS)
+     - 0
+     - +5.3
+     - 0
+     - 0 (route), drc PASS
+     - die 21,141
+     - release-1.1.rst
+   * - release 1.1 attempt 2, clean checkout
+     - 713a7cc
+     - banteng
+     - sign-off: SIGNOFF FAIL on the stale slack row; OPEN on the same databases at 4839cf3 (clocks, electrical, goals)
+     - +19.2 (SS)
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 (route), drc PASS
+     - die 117,756
+     - release-1.1.rst
+   * - top trial F, a west copy of the lookup clock gate
+     - 713a7cc and trial code
+     - banteng
+     - global route, from attempt 1's placement
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - die 117,756
+     - clock-rebalance-trials.rst
+   * - top trial G, stray registers moved and clock feeds repeated
+     - 713a7cc and trial code
+     - banteng
+     - final, from attempt 1's placement; sign-off slack and clocks pass, electrical open (run with --only)
+     - +21.0 (SS)
+     - 0
+     - +3.5
+     - 0
+     - 0 (route)
+     - die 117,756
+     - clock-rebalance-trials.rst
+   * - top trial H, memory centred, gate copy, G's changes
+     - 713a7cc and trial code
+     - banteng
+     - final, from the floorplan; sign-off slack, clocks, electrical (run with --only)
+     - -695 (SS)
+     - -33,960
+     - -21.9 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - clock-rebalance-trials.rst

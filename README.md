@@ -7,62 +7,63 @@ association, assigns its packet number and sends the frame with its context to o
 correctionField of one-step Sync messages, inserts the SecTAG, encrypts with GCM-AES-128 or GCM-AES-XPN-128, appends
 the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz clock.
 
-<img src="doc/images/banteng_final.png" width="480" alt="banteng after routing in release 1.0: four partitions in a row along the south edge, the memory column between ports 1 and 2, the top's logic in the band along the north edge, cells coloured by unit">
+<img src="doc/images/banteng_final.png" width="480" alt="banteng after routing in the release 1.1 run: four partitions in a row along the south edge, the memory column between ports 1 and 2, the top's logic in the band along the north edge, cells coloured by unit">
 
-The picture shows the routed top of release 1.0 (481.9 x 241.1 um core), drawn without fill: standard cells
-coloured by unit, the memories and partitions as boxes, and the clock wires. doc/images/egress_port_final.png shows
-the routed partition in the same way.
+The picture shows the routed top of the release 1.1 run at 713a7cc (481.9 x 241.1 um core), drawn without fill:
+standard cells coloured by unit, the memories and partitions as boxes, and the clock wires.
+doc/images/egress_port_final.png shows the routed partition of the same run in the same way.
 
-## Release 1.0
+## Release 1.1 run
 
-Release 1.0 is the clean-checkout `make signoff` recorded in runs/release-1.0.rst: the flow at 03f153a and the
-sign-off configuration at b2bfa97, with the same flow, constraints, RTL and scripts at both. The scan-shift check's
-script at c157305 reads the finish stage's register renames; the figures below come from that run.
+The release 1.1 run is the clean-checkout `make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record` of 713a7cc
+recorded in runs/release-1.1.rst (attempt 2). It built both levels to GDS and ran both sign-off runs and every
+project check unattended in 191 minutes.
 
-- `egress_port` is **signed off**: SIGNOFF PASS with 28 checks passing, and SIGNOFF PASS under `--release` (29).
-- `banteng` is **not signed off**: its run ends SIGNOFF FAIL with 25 checks passing. Hold misses by 15.6 ps at FF
-  on 80 endpoints into the association register files; clock-pin slew and port skew fail on 8 fabric-ingress
-  registers placed in the memory column; slew fails on 6 pins at SS; the die is 117,756 um2 against the goal of
-  95,000. `--release` gives SIGNOFF FAIL with 26 checks passing (slack, clocks, electrical and goals fail, since open items count as failures there).
-  `banteng:slack` went into signoff/pending after the run, so the same databases give SIGNOFF OPEN (25 checks
-  passing; slack, clocks, electrical and goals open) from this repository's configuration.
+- `egress_port` is **signed off**: SIGNOFF PASS with 28 checks passing.
+- `banteng` is **not signed off**. The run ended SIGNOFF FAIL with 25 checks passing, because every slack item
+  passed and the pending row kept for the top's hold miss of release 1.0 matched nothing. With that row removed
+  (4839cf3), sign-off of the same databases ends SIGNOFF OPEN with 26 checks passing; open: clocks (clock-pin slew
+  152.3 ps at TT on 9 pins of one leaf net), electrical (slew on 13 pins at SS, 0.5386 ns worst) and goals (die
+  area).
+- The project's checks: flat timing, clock skew, scan shift, four-state reset, the IR sum, the idle power ratio and
+  the partition's utilization pass. The stamp-latency check fails on a fault in its own cell models (below), the
+  hand-off read-back fails on the top's Liberty model, and the top's utilization fails with its outline.
 
-RTL was frozen at commit 3af670e. One change since, in the register bridge (14eafa4), follows a failing testbench
-run: a minimum-length core reset during a register write let a refused write take effect.
+Release 1.0 (runs/release-1.0.rst, flow at 03f153a) signed off the partition; its top ended SIGNOFF FAIL on hold
+(-15.6 ps at FF), clock-pin slew, port skew, slew and die area.
 
 ## Targets and measured results
 
-"Release 1.0" is the run above; the others are named in runs/runs.rst. Each figure's record is in runs/.
+"Release 1.1" is the run above; the other runs are named in runs/runs.rst. Each figure's record is in runs/.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.800 Gb/s on every port | release 1.0 (bench), b2bfa97 |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every run, spread 0 (bench and gatesim); 16 in all 636 stamps of the gate-level runs on both final netlists, after every reset and at every divider phase (`make stamp-latency`) | release 1.0, b2bfa97 |
-| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.934 to 15.938 ns at SS, 15.964 to 15.968 at TT, 15.978 to 15.982 at FF, 3.8 ps across ports at most (18 to 20 ps in the closure pass) | stamp-offset, release 1.0 |
-| Top-level testbench | passes | 12 of 12 runs pass | release 1.0 (bench), b2bfa97 |
-| Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20; top PASS | release 1.0, b2bfa97 |
-| Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,510 (11,541 flops) at synthesis | release 1.0, 03f153a |
-| Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | release 1.0 |
-| Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks (29 with `--release`) | runs/egress_port-signoff.rst, release 1.0 |
-| Top whole sign-off run | SIGNOFF PASS | FAIL, 25 checks pass; failed: slack; open: clocks, electrical, goals | runs/banteng-signoff.rst, release 1.0 |
-| Partition setup and hold, routed and extracted | 0 ps | PASS, 48 of 48 items (setup +4.9 ps SS, hold +4.9 ps FF) | release 1.0 |
-| Top setup and hold, routed and extracted | 0 ps | 39 of 42 items pass; hold -15.6 ps at FF on 80 endpoints, -0.6 ps in shift SS on 2; setup +21.5 ps | release 1.0 |
-| IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.315%, 0.452%, 0.767% (PASS) | release 1.0 |
-| Power, workload at TT | | partition 25.25 mW; 123.5 mW in the top's power check | release 1.0 |
-| Hold buffers, partition | | 1,873 (449 SS, 1,408 FF, 5 shift, 11 ECO) | release 1.0 |
-| Hold buffers, top | | 5,073 (1,748 SS, 2,242 FF, 678 shift FF, 405 ECO) | release 1.0 |
-| Skew between clk_1g and a divided clock at crossings | at most 80 ps | PASS at every crossing: 44.8 ps at most from clk_1g to a divided clock and 51.2 ps back at SS, 30.8 ps at FF (227 to 282 ps before the closure work) | clock-skew, release 1.0 |
-| Divided-clock insertion (flat) | 700 ps | 558.6 to 640.2 ps at SS | clock-skew, release 1.0 |
-| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | 661.9 ps and 116.9 ps at SS (top registers 545.1 to 661.9, partitions 584.6 to 619.8) | clock-skew, release 1.0 |
-| Flat timing across the hierarchy | 0 ps | FAIL: func SS -283.2 ps on 5 endpoints (scan_in[19] into port 2 over a 77.7 fF top wire); shift SS -293.6 ps on 1,354 (scan_en into port 3); FF hold -15.6 ps on 79 (the top's register-file paths, as in sign-off) | flat-timing, release 1.0 |
-| Partition clock pins matched | within 20 ps | within 2 ps at placement (own trunk) | runs/banteng-cts.rst, closure pass |
-| Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 14.7%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
-| Hold ECO on the routed database | routes clean | 0 violations at both levels (11 and 405 cells) | release 1.0 |
-| SLVT share of cells | at most 32% | 5.4% partition, 3.9% top (routed) | utilization, release 1.0 |
-| Partition utilization | 58% within 3 points | 58% placed, 61.2% routed (FAIL by 0.2 points) | utilization, release 1.0 |
-| Idle over full-load standard-cell power | at most 15% | PASS: 10.5% at SS (12.54 over 118.94 mW), 8.4% at TT, 8.3% at FF | idle-power-ratio, release 1.0 |
-| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains shift; four-state passes at both levels | scan-shift, four-state, release 1.0 |
-| Hand-off views read back and timed like flat | | FAIL: both abstracts read back and match; the top's Liberty model lies outside tolerance on 1,347 of 1,494 port figures at SS (scan ports up to 470 ps, transmit 176 ps, fabric and register 99 ps), since the partition's views carry no wire parasitics | handoff-check, release 1.0 |
+| Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.8 Gb/s (sign-off's bench_block_gbps) | release 1.1 (bench) |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); the gate-level stamp-latency check measures no stamp, since its runs fail (see Open) | release 1.1 |
+| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.951 to 15.965 ns at SS, 15.963 to 15.976 at TT, 15.968 to 15.980 at FF, 14.0 ps across ports at most | stamp-offset, release 1.1 |
+| Top-level testbench | passes | 12 of 12 runs pass | release 1.1 (bench) |
+| Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | release 1.1 |
+| Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,508 (11,541 flops) at synthesis | release 1.1 |
+| Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | release 1.1 |
+| Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks | release 1.1 |
+| Top whole sign-off run | SIGNOFF PASS | OPEN, 26 checks pass; open: clocks, electrical, goals (FAIL in the run itself, on the stale slack row) | release 1.1, 4839cf3 |
+| Partition setup and hold, routed and extracted | 0 ps | PASS (setup +6.0 ps SS, hold +5.3 ps) | release 1.1 |
+| Top setup and hold, routed and extracted | 0 ps | PASS at every corner and mode (setup +19.2 ps SS, hold +0.5 ps FF, shift setup +3,888 ps) | release 1.1 |
+| IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.243%, 0.371%, 0.614% (PASS) | release 1.1 |
+| Power, workload at TT | | partition 25.18 mW; 123.1 mW in the top's power check | release 1.1 |
+| Hold buffers, partition | | 569 (141 SS, 428 FF); 1,873 in release 1.0 | hold census, release 1.1 |
+| Hold buffers, top | | 2,202 (815 SS, 1,204 FF, 90 shift FF in repair; 60 FF and 33 shift FF in the ECO); 5,073 in release 1.0 | hold census, release 1.1 |
+| Skew between clk_1g and a divided clock at crossings | at most 80 ps | PASS, 20.8 ps at most at SS and 16.0 ps at FF | clock-skew, release 1.1 |
+| Divided-clock insertion (flat) | 700 ps | 481.3 to 532.3 ps at SS | clock-skew, release 1.1 |
+| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | PASS: 566.3 ps and 90.0 ps at SS (top registers 476.3 to 566.3, partitions 492.9 to 537.6), 72.3 ps across levels at FF | clock-skew, release 1.1 |
+| Flat timing across the hierarchy | 0 ps | PASS in func and shift at SS and FF (clk_1g setup +12.5 ps at SS, hold +0.5 ps at FF) | flat-timing, release 1.1 |
+| Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 17.3%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
+| Hold ECO on the routed database | routes clean | 0 violations at both levels (partition 37 cells, top 458) | release 1.1 |
+| SLVT share of cells | at most 32% | 5.5% partition, 3.9% top (routed) | utilization, release 1.1 |
+| Partition utilization | 58% within 3 points | 60.7% routed (PASS) | utilization, release 1.1 |
+| Idle over full-load standard-cell power | at most 15% | PASS: 10.3% at SS (12.27 over 118.58 mW), 8.2% at TT, 8.1% at FF | idle-power-ratio, release 1.1 |
+| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains shift; four-state passes at both levels | scan-shift, four-state, release 1.1 |
+| Hand-off views read back and timed like flat | | FAIL: both abstracts read back and match; the top's Liberty model lies outside the tolerance on 1,049 of 1,494 port figures at SS (worst setup core_rst_n -65.8 ps, output tx1_tdata[28] +46.5 ps) | handoff-check, release 1.1 |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. The largest parts of the partition are the
 AES core with twenty table S-boxes built for depth (about 14,000 cells), the GHASH multiplier (about 11,000), the
@@ -70,74 +71,34 @@ transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's fr
 
 ## Closed and open
 
-Closed in release 1.0, each with its record:
+Closed in the release 1.1 run, against release 1.0:
 
-- The partition signs off. Its divider registers and clock-mux test inputs take clk_1g from a buffer of their own,
-  and the ECO repairs slew on the extracted routes (runs/clock-port-fixes.rst).
-- Every port of both levels has a buffer (302 top ports had none), and the top's scan-output crossing entry covers
-  whichever register ends the clk_reg chain. The scan_en path into the partitions passes the top's sign-off
-  (+248.5 ps against the partitions' views, while flat timing still misses), and the top's clk_reg net into the
-  memory column is split (0.596 ns of slew before).
-- The crossings between clk_1g and the divided clocks are within 80 ps at every partition, flat.
-- The hand-off views build from the finished databases, and a read-back check compares the top's model with flat
-  timing (runs/handoff.rst).
+- Top setup and hold pass at every corner and mode (hold -15.6 ps at FF before). The memories' clock pins hang
+  beside the register tree, and hold buffers fell from 5,073 to 2,202.
+- Flat timing passes in both modes at SS and FF (func SS -283.2 ps and shift SS -293.6 ps before). The partition's
+  views read their SPEF and carry the derates, and `scan_en` has a fanout tree.
+- Flat clk_1g insertion (566.3 ps) and skew across levels (90.0 ps) pass (661.9 and 116.9 ps before). The clk_1g
+  port drives the trunk alone, and the top's registers are balanced to the partitions' mean register latency.
+- Port skew passes at the top (registers of other units leave the memory column), and the partition's utilization
+  passes at 60.7% (scan chains grouped by clock gate; 569 hold buffers).
 
 Open, each with its figure and cause in signoff/pending:
 
-- Top hold at FF (-15.6 ps, 80 endpoints): the register files' write clock net reaches them at 0.22 ns of slew,
-  and the ECO passed these paths.
-- Top clock-pin slew (146.7 ps) and port skew (64.3 ps) on fabric-ingress registers in the memory column, and slew on
-  6 long band nets (0.3335 ns).
+- Top clock-pin slew, 152.3 ps at TT on 9 pins: the tree builder hung `cfg_rdata[110]` on a leaf buffer 127 um away.
+- Top slew on 13 pins at SS (0.5386 ns worst): nets from the band into the west channel pass the 11.3 um gap between
+  port 1 and the packet-number memory, and grew in the final reroute.
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route.
-- Flat clk_1g insertion (661.9 ps) and skew across levels (116.9 ps): the divider buffer made the partitions' clk_1g
-  tree 24 ps later and the top balances to it.
-- The partition's timing views carry no wire parasitics (found by the hand-off check); the top was built and signed
-  off with them, so its sign-off times the partitions' boundary optimistically. Flat timing is the judge there.
-- The project's own checks that fail: flat timing (func SS -283.2 ps on 5 scan inputs of port 2, shift SS -293.6 ps
-  on scan_en into port 3, FF hold -15.6 ps on the register-file paths), clock skew (above), utilization (partition
-  61.2% routed against 58% within 3 points, top 17.1%) and the hand-off read-back (the partition views' missing
-  wires). Scan shift, four-state reset, stamp latency, IR sum and the idle ratio pass.
+- The stamp-latency check: all 40 gate-level runs fail with bit 0 of byte 4 of every frame low. signoff's gatesim
+  and the idle-power bench pass on the same netlists, and with the idle-power check's cell models the check's bench
+  passes too; swapping model groups puts the fault in the check's scan flop models, whose function is the same, so a
+  race of the zero-delay simulation is the likely cause. It was not confirmed.
+- The hand-off read-back: the top's Liberty model against flat timing (1,049 of 1,494 figures at SS).
+- The top's utilization (17.3%), which follows the outline.
 
-## Since release 1.0
-
-The flow has changed at the boundary and in the clock trees since release 1.0 (runs/boundary-and-clock-trials.rst).
-Release 1.1 is the next clean-checkout `make signoff`, and no figure above comes from the changed flow.
-
-- The partition's timing views read back their SPEF before `write_timing_model`, carry the derates into every
-  input's setup and hold value, limit every input to 100 ps of slew, and give the mean clk_1g register latency
-  (370.5 ps at SS on the release partition, whose latest register is at 413.9 ps against 399.2 in the view it was
-  released with).
-- `scan_en` takes a fanout tree at placement in place of repair's buffer chain (5.3 ns at shift SS in release 1.0).
-- The memories' clock pins hang beside the register tree, each group from one level above its nearest leaf buffer.
-- Registers of other units leave the memory column after global placement.
-- The clk_1g port drives the trunk's root alone, the trunk's nets keep double spacing, and the top's registers are
-  balanced to the partitions' mean register latency.
-- Input ports are buffered before repair, and the top buffers nets over 150 um at global route and in the ECO.
-- `make signoff` runs its reports, the hold census and the hand-off views side by side, then the hand-off read-back.
-- Scan chains are grouped by clock gate before their serpentine, which cut the partition's FF hold buffers from
-  1,219 to 426 at repair (utilization 60.7% at global route, 61.0% before).
-- The ECO's slew repair keeps 25% of the limit, and the shift check and global route stage free the held port
-  buffers around `repair_design`, as the repair and ECO sessions do.
-
-The first attempt at release 1.1 (runs/release-1.1.rst), a clean checkout of a15b696, did not finish: the partition
-ended SIGNOFF FAIL on slew at FF (12 pins of one 71-load net, 0.3256 ns after the final reroute), and the top stopped
-in its shift check after placement (RSZ-3006 on a net whose only load was a held port buffer). The changes above
-mend both, and a third stop behind them in the global route stage; each was run again on that attempt's databases.
-The top's late registers are the assoc lookup's gated branch, whose tree nets cross the memory column
-(runs/clock-rebalance-trials.rst); three ways of rebalancing them were tried and none was kept.
-
-Built again with the changes on that attempt's databases, the partition reads 60.7% routed with 569 hold buffers
-and passes every sign-off check (in two runs; setup +6.0 ps, hold +5.3 ps), and the top (on the attempt's partition views) passes setup (+22.2 ps) and flat func SS timing
-but misses hold by 1.7 ps at FF on one scan link and 3.4 ps in shift FF, clock-pin slew (79.7 ps at TT on 8 pins),
-slew on 12 pins (0.4543 ns worst, on a data net; the clk_reg feed at 0.3485 ns), and flat clk_1g insertion and skew across levels (610.1 and
-120.2 ps at SS, again on the assoc lookup branch), with 2,861 hold buffers.
-
-In trials on copies of the release databases, the partition built with these changes signed off (SIGNOFF PASS,
-setup +0.4 ps at SS, 61.0% routed, 1,407 hold buffers), and a top rebuilt from its clock tree on the release
-partition passed hold at every corner, flat shift timing (+1,912.7 ps at SS) and port skew. It missed setup by
-1.2 ps on one endpoint after the ECO's reroute, clock-pin slew on 3 pins (72.1 ps at TT), slew on 5 pins of the
-register files' clk_reg feed (0.486 ns), and flat clk_1g insertion and skew across levels (636.1 and 107.0 ps at
-SS, with every partition register within 570 ps). signoff/pending carries these figures.
+Since the release 1.1 run, the tree stage moves registers that the tree builder left more than 40 um from their
+leaf buffer, and puts repeaters on long clock feeds (580b3ca). On the top rebuilt from release 1.1 attempt 1's
+placement, sign-off's clock and slack items then all pass and slew misses on 3 pins (runs/clock-rebalance-trials.rst,
+trial G). No release run has used this change.
 
 ## Using the repository
 
