@@ -104,7 +104,7 @@ trial G). No release run has used this change.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (28 minutes on a clean checkout with an empty HOME at f8afc58): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
+| `make ci` | The test command (27 minutes on a clean checkout with an empty HOME at 9877829): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
 | `make bench` | Builds the top-level testbench with Verilator and runs its twelve cases |
 | `make formal-tready-fresh`, `formal-tready-fresh-fails` | Proves with SymbiYosys that the transmit start's tready_fresh term is redundant while resets come only at the start, and that the proof fails with the settle count removed |
 | `make model-check` | Checks the reference model against the published test vectors |
