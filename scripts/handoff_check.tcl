@@ -111,8 +111,9 @@ if {[catch {
   finish
 }
 
-# The model carries the clock tree of the layout but not its derates, which write_timing_model leaves out.
-# They are applied here as the functional SDC applies them, and reach the delay arcs only.
+# The model's delay arcs carry the clock tree of the layout but not its derates, which write_timing_model
+# leaves out. They are applied here as the functional SDC applies them. The setup and hold values took
+# theirs when the model was written, since a reader cannot derate a check value.
 port_constraints
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

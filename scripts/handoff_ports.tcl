@@ -90,7 +90,9 @@ proc port_constraints {} {
 }
 
 # One line a port and figure: setup and hold for an input, latest and earliest clock-to-output for an
-# output. An output on a transmit port is counted from its forwarded clock at the port.
+# output. An output on a transmit port is counted from its forwarded clock at the port. A port can reach
+# endpoints in several path groups (core_rst_n has clk_1g registers and clk_reg recovery checks), so the
+# paths are sorted by slack and the worst is taken.
 proc write_port_figures {file_name} {
   global port_groups clock_windows
   set file [open $file_name w]
@@ -99,10 +101,10 @@ proc write_port_figures {file_name} {
     foreach port [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]] {
       foreach delay {max min} {
         if {$direction eq "inputs"} {
-          set paths [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1]
+          set paths [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1 -sort_by_slack]
           set figure [expr {$delay eq "max" ? "setup" : "hold"}]
         } else {
-          set paths [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1]
+          set paths [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1 -sort_by_slack]
           set figure [expr {$delay eq "max" ? "output_max" : "output_min"}]
         }
         if {![llength $paths]} {

@@ -55,3 +55,10 @@ foreach pin_name [dict get {egress_port {} banteng {tx0_clk tx1_clk tx2_clk tx3_
   close $handle
   combine_forwarded_clock_arcs $lib_file $pin_name clk_1g
 }
+
+# write_timing_model leaves set_timing_derate out of the setup and hold values, as in the partition's view,
+# so the top's model takes them the same way. The partition's own model comes derated from its view.
+if {![file exists constraints/$level.view.sdc]} {
+  source $::env(FLOW_DIR)/lib/view_derate.tcl
+  apply_view_derates $lib_file
+}

@@ -1,6 +1,6 @@
 # Derates carried into a timing view's setup and hold values; see timing_view.tcl.
 
-# the pins of a Liberty file that have setup_rising or hold_rising groups, as {pin {type ...}}
+# the checks of a Liberty file's pins, as {pin {{related_pin type} ...}}
 proc view_checked_pins {text} {
   set found [dict create]
   set position 0
@@ -8,21 +8,21 @@ proc view_checked_pins {text} {
     set name [string range $text {*}$name_at]
     set end [string first "\n    \}\n" $text [lindex $match 1]]
     set group [string range $text [lindex $match 1] $end]
-    foreach type {setup_rising hold_rising} {
-      if {[string first "timing_type : $type;" $group] >= 0} {
-        dict lappend found $name $type
-      }
+    foreach {whole related type} [regexp -all -inline \
+                                    {related_pin : "([^"]+)";\s*timing_type : (setup_rising|hold_rising);} $group] {
+      dict lappend found $name [list $related $type]
     }
     set position $end
   }
   return $found
 }
 
-# worst slack of the pin's paths, in ps; a pin with no path stops the run
-proc view_pin_slack {port_name side} {
-  set ends [find_timing_paths -from [get_ports $port_name] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+# worst slack of the pin's paths to one clock, in ps; a pin with no path stops the run
+proc view_pin_slack {port_name clock_name side} {
+  set ends [find_timing_paths -from [get_ports $port_name] -to [get_clocks $clock_name] -path_delay $side \
+              -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
-    utl::error FLW 101 "view derate: $port_name has a $side check in the view but no timed path"
+    utl::error FLW 101 "view derate: $port_name has a $side check on $clock_name in the view but no timed path"
   }
   set worst ""
   foreach path_end $ends {
@@ -43,42 +43,55 @@ proc apply_view_derates {lib_file} {
     utl::error FLW 102 "view derate: $lib_file has no pin with a setup or hold value"
   }
 
-  # every checked pin is timed from an input delay of its own, so that a free pin such as scan_en has paths
-  set ports {}
-  dict for {name types} $pins {
-    lappend ports [get_ports $name]
+  # Each check is timed from an input delay on the clock of its related pin, so that a free pin such as
+  # scan_en has paths. A pin checked against two clocks is timed once for each.
+  set by_clock [dict create]
+  dict for {name checks} $pins {
+    foreach check $checks {
+      dict set by_clock [lindex $check 0] $name 1
+    }
   }
-  set_input_delay 0 -clock clk_1g $ports
-
   set slacks [dict create]
   foreach state {derated plain} {
     if {$state eq "plain"} {
       unset_timing_derate
     }
-    dict for {name types} $pins {
-      foreach type $types {
-        set side [expr {$type eq "setup_rising" ? "max" : "min"}]
-        dict set slacks $name $type $state [view_pin_slack $name $side]
+    dict for {clock_name names} $by_clock {
+      set ports [get_ports [dict keys $names]]
+      unset_input_delay $ports
+      set_input_delay 0 -clock [get_clocks $clock_name] $ports
+      dict for {name checks} $pins {
+        foreach check $checks {
+          lassign $check related type
+          if {$related ne $clock_name} continue
+          set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+          dict set slacks $name $related $type $state [view_pin_slack $name $related $side]
+        }
       }
     }
   }
 
   set patched 0
   set largest 0.0
-  dict for {name types} $pins {
+  dict for {name checks} $pins {
     set start [string first "    pin(\"$name\") \{" $text]
     set end [string first "\n    \}\n" $text $start]
     set group [string range $text $start $end]
-    foreach type $types {
-      set derated [dict get $slacks $name $type derated]
-      set plain [dict get $slacks $name $type plain]
+    foreach check $checks {
+      lassign $check related type
+      set derated [dict get $slacks $name $related $type derated]
+      set plain [dict get $slacks $name $related $type plain]
       set delta [expr {$plain - $derated}]
       if {$delta < 0} {
-        utl::error FLW 103 [format "view derate: %s %s slack is %.1f ps better with derates than without" $name $type [expr {-$delta}]]
+        utl::error FLW 103 [format "view derate: %s %s on %s slack is %.1f ps better with derates than without" \
+                              $name $type $related [expr {-$delta}]]
       }
       set largest [expr {max($largest, $delta)}]
-      # the group of this type: its scalar rise and fall values move by the difference
-      set type_at [string first "timing_type : $type;" $group]
+      # the group of this related pin and type: its scalar rise and fall values move by the difference
+      if {![regexp -indices "related_pin : \"$related\";\\s*timing_type : $type;" $group type_at]} {
+        utl::error FLW 104 "view derate: $name has no $type group on $related"
+      }
+      set type_at [lindex $type_at 0]
       set group_end [string first "\n      \}" $group $type_at]
       set body [string range $group $type_at $group_end]
       set count 0
