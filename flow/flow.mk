@@ -172,5 +172,7 @@ $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc const
 	$(call eco_step,$*,eco_shift_slow,eco_typical,func,TT,hold)
 	$(call eco_step,$*,eco_typical,eco_shift_typical,shift,TT,hold)
 	$(call eco_step,$*,eco_shift_typical,eco_last,func,SS,design setup hold)
-	$(call eco_step,$*,eco_last,eco,,SS,route)
+	$(call eco_step,$*,eco_last,eco_route,,SS,route)
+	$(call eco_step,$*,eco_route,eco_split,func,SS,split)
+	$(call eco_step,$*,eco_split,eco,,SS,route)
 	grep FLW-0073 $(@D)/eco.log

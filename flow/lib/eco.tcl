@@ -36,8 +36,9 @@ proc net_pins {} {
   return $pins
 }
 
-if {$::env(STEPS) eq "route" && [total eco_nets] == 0} {
-  utl::info FLW 73 "eco: 0 buffers added, 0 nets changed; the routed database stands as it is"
+if {$::env(STEPS) eq "route" && [total eco_nets] == [total routed_eco_nets]} {
+  utl::info FLW 73 "eco: [total eco_buffers] buffers added, [total eco_nets] nets changed; nothing changed since the\
+    last route, so the routed database stands as it is"
   write_db $build_dir/$stage.odb
   exit
 }
@@ -62,6 +63,7 @@ if {$::env(STEPS) eq "route"} {
   close $file
   utl::info FLW 72 "eco route took [expr {[clock seconds] - $start}] s"
 
+  total routed_eco_nets [expr {[total eco_nets] - [total routed_eco_nets]}]
   global_connect
   check_placement
   check_supplies
@@ -117,6 +119,114 @@ foreach inst [$block getInsts] {
   }
 }
 
+# After the route, a net whose detour takes a pin near its slew limit gets a buffer halfway from its driver to
+# its loads. repair_design judges a routed net by its Steiner estimate: on the top's last session it counted 10
+# such nets as repaired without a change, and their pins ended up to 0.1219 ns against 0.1 at a partition's input.
+proc split_slow_nets {margin} {
+  global block build_dir stage corner hardened_blocks
+  set over [sta::max_slew_violation_count]
+
+  # the kit's cells default to 320 ps, and a partition's inputs keep their view's limit
+  set_max_transition [expr {320.0 * (1.0 - $margin / 100.0)}] [current_design]
+  set report $build_dir/${stage}_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set nets {}
+  set pins 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      if {[string first / $name] < 0} {
+        dict set nets [[[$block findBTerm $name] getNet] getName] 1
+      } elseif {[set iterm [$block findITerm $name]] ne "NULL"
+                && [[[$iterm getInst] getMaster] getName] in $hardened_blocks} {
+        continue
+      } else {
+        dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+      }
+      incr pins
+    } elseif {$line ne "" && ![regexp {^(max slew|Pin +Limit +Slew +Slack|-+)$} $line]} {
+      close $file
+      utl::error FLW 171 "unparsed line in $report: $line"
+    }
+  }
+  close $file
+
+  # A partition's input gets a buffer beside it once its slew passes three quarters of the view's limit: the
+  # final route took several from about 80 ps to over the 100 ps limit on nets that it had not changed.
+  set pin_buffers 0
+  foreach library [block_libraries $corner] {
+    set handle [open $library]
+    set limits [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : ([0-9.]+);} [read $handle]]
+    close $handle
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne [file rootname [file rootname [file tail $library]]]} continue
+      foreach {match pin_name limit} $limits {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/$pin_name]
+        if {[get_property $pin slew_max] <= 0.75 * $limit} continue
+        lassign [$iterm getAvgXY] found x y
+        set units [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+          -buffer_name eco_pin_$pin_buffers -net_name eco_pin_net_$pin_buffers
+        incr pin_buffers
+      }
+    }
+  }
+  utl::info FLW 174 "$pin_buffers partition inputs over three quarters of their slew limit get a buffer beside them"
+
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::warn FLW 173 "$name is a clock net and keeps its slow pin"
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    set places {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found each_x each_y
+      lappend places $each_x $each_y
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        set driver NULL
+      }
+      set box [$bterm getBBox]
+      lappend places [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$driver eq "NULL" || [llength $places] == 0} {
+      utl::warn FLW 172 "$name has a slow pin but no driving cell and loads to split between"
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set load_x 0.0
+    set load_y 0.0
+    foreach {each_x each_y} $places {
+      set load_x [expr {$load_x + $each_x}]
+      set load_y [expr {$load_y + $each_y}]
+    }
+    set loads [expr {[llength $places] / 2}]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {($x + $load_x / $loads) / 2.0 / $units}]
+    set y [expr {($y + $load_y / $loads) / 2.0 / $units}]
+    set cell [expr {$loads > 8 ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
+      -buffer_name eco_split_$count -net_name eco_split_net_$count
+    incr count
+  }
+  utl::info FLW 170 "$pins pins within $margin% of their slew limit ($over over it) on [dict size $nets] nets:\
+    $count buffers inserted"
+}
+
 # Long nets are buffered by length as well, so that the final reroute can't take one past the slew limit: six
 # of the top's pins ended over it at SS (0.3335 ns worst) after the reroute of release 1.0.
 set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
@@ -127,6 +237,7 @@ foreach step $::env(STEPS) {
   switch $step {
     design { repair_design_unheld $mode -slew_margin 25 -cap_margin 10 {*}$wire_limit }
     hold { repair_timing -hold -hold_margin 5 }
+    split { split_slow_nets 5 }
     setup { repair_timing -setup -setup_margin 25 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
   }
 }
