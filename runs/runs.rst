@@ -554,3 +554,25 @@ Runs
      - 0 (route)
      - die 117,756
      - clock-rebalance-trials.rst
+   * - top ECO slew trial 1, halfway buffers only
+     - draft of 359cdec
+     - banteng
+     - final, from trial G's ECO; flow's final report
+     - 
+     - 
+     - 
+     - 0
+     - 0 (route)
+     - die 117,756
+     - eco-slew-trials.rst
+   * - top ECO slew trial 2, partition-input and halfway buffers
+     - 359cdec
+     - banteng
+     - final, from trial G's ECO; sign-off parasitics, electrical, timing, clocks (run with --only)
+     - +18.0 (SS)
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - eco-slew-trials.rst
