@@ -10,10 +10,12 @@ SIM_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIM_VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-$(SIM_CELLS): scripts/cell_models.tcl flow/lib/kit.tcl
+$(SIM_CELLS): scripts/cell_models.tcl flow/lib/kit.tcl scripts/inline_flop_inputs.py
 	mkdir -p $(@D)
-	CELL_MODELS=$@ CELL_LIBRARIES=$(SIM_LIBERTY_LIST) TMPDIR=/tmp timeout 600 yosys -q -c scripts/cell_models.tcl \
+	CELL_MODELS=$@.raw CELL_LIBRARIES=$(SIM_LIBERTY_LIST) TMPDIR=/tmp timeout 600 yosys -q -c scripts/cell_models.tcl \
 		> $(SIM_ROOT)/cell_models.log 2>&1 || (tail -20 $(SIM_ROOT)/cell_models.log; exit 1)
+	python3 scripts/inline_flop_inputs.py $@.raw $@ >> $(SIM_ROOT)/cell_models.log
+	rm $@.raw
 
 $(SIM_LIBERTY_LIST): $(SIM_CELLS) ;
 
