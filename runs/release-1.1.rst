@@ -245,3 +245,115 @@ confirmed, and the check stays as it is, failing, with its row in signoff/pendin
    * - clk_1g skew across levels, SS and FF
      - 116.9 and 109.6 ps
      - 90.0 and 72.3 ps
+
+Changes after attempt 2
+-----------------------
+
+Four changes went into attempt 3. The tree stage's stray-register and clock-feed changes (580b3ca) are trial G of
+runs/clock-rebalance-trials.rst, and the ECO's slew session (359cdec) is trial 2 of runs/eco-slew-trials.rst. On
+trial G's routed top the two together passed every slack, clock and slew item of sign-off (setup +18.0 ps at SS,
+hold +1.3 ps at FF, slew 0 pins over, clock-pin slew 40.8 ps), so the pending rows for the top's clocks and
+electrical items were removed (c3b1ad5).
+
+The hand-off read-back's misses had two causes besides the transmit interface (0d05f9d). ``write_timing_model``
+leaves ``set_timing_derate`` out of the setup and hold values, and the top's model, unlike the partition's view, was
+written without the derate step, so every check at a top register was short by 5% of its data and capture-clock
+delay (``reg_req`` setup: 0.05 x (794.8 + 442.0) = 61.8 ps, the miss reported). The derate step now works per
+related clock, since ``core_rst_n`` is checked against clk_1g and clk_reg. The read-back also took the first path
+group that OpenSTA returned for a port rather than its worst path, so ``core_rst_n`` compared the model's clk_1g
+setup (-202.6 ps) with flat timing's clk_reg recovery check (-136.8 ps). On attempt 2's databases the misses fell
+from 1,049 to 341 of 1,494 at SS (343 at TT, 347 at FF), and the partition's views came out byte-identical. What is
+left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures at SS
+     - Misses
+     - Cause
+   * - Transmit output_max and tx_tready hold
+     - 296 and 8
+     - flat timing credits the forwarded clock's reconvergence (42.8 ps, the clock path shared up to
+       ``u_mux_250/Y``), which a Liberty model cannot express; the model is pessimistic by that much
+   * - scan_in setup and hold
+     - 22, 22.3 ps at most
+     - likely the partition view's fixed check values against 95 to 133 ps of slew on the top's long wires (not
+       proved)
+   * - scan_out and reg_err output_max
+     - 11
+     - the model lacks the port wire's delay (84.5 ps after ``wire9638`` on ``scan_out[29]``)
+   * - output_min
+     - 4
+     - the model's arcs come from the max analysis (``fab_port_ready[3]`` +21.2 ps)
+
+The stamp-latency failure was traced to the simulator, not to a race (1c5b39f, after attempt 3 had started).
+Dumping every register of the top and of port 1 at each clk_1g edge, in builds with the two model sets, put the
+first difference at the top's fabric input register ``u_fabric_ingress.beat_data[32]`` at 10,205.5 ns. It is the
+only scan flop in either netlist whose D comes from a testbench input and whose SE and SI are both tied (SI is the
+chain head ``scan_in[33]``). Verilator 5.046 folded the tied pins and placed the Yosys model's next-state net, which
+then read only ``fab_tdata[32]``, in its time-zero settle code, and never computed it again, so that register held 0
+and bit 32 of every 128-bit fabric beat (byte 4 of each 16-byte beat) left the ports low. The idle-power check's
+models compute the next state inside the clocked process and have no such net. Two other changes tried first did
+not help: the divider's clock-source flops as blocking-assignment twins, and every flop sampling its inputs with
+``$sampled``. The simulation models now substitute each flop's next-state net into its clocked process. On attempt
+2's netlists the mixed and sync runs from all four starts passed with stamps of 16 cycles (8 of the 40 runs; the
+rest were stopped to free the machine for attempt 3), and a netlist with ``beat_data[33]`` fed from bit 32's input
+still failed (20 errors).
+
+Attempt 3, at c3b1ad5
+---------------------
+
+A fresh clone of c3b1ad5, with the locked limits beside it, ran ``make signoff THREADS=14 TOP_THREADS=10
+SIGNOFF_ARGS=--record`` from 00:06 without any file of the clone being changed. The stamp-latency fix (1c5b39f) came
+after it had started. Simulation builds and a CI dry run, at low priority, shared the machine during parts of it.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+   * - Partition synthesis (74,508 cells), floorplan, placement and shift check
+     - 00:29
+   * - Partition tree, repair sessions and global route
+     - 00:42
+   * - Partition detailed route, ECO sessions and first reroute (1,045 s, 0 violations)
+     - 01:36
+   * - Partition slew session (1 buffer) and second reroute (1,116 s, 0 violations), finish, views
+     - 02:09
+   * - Top floorplan to global route
+     - 02:31
+   * - Top detailed route, ECO sessions and first reroute (1,147 s, 0 violations)
+     - 03:22
+   * - Top slew session (15 buffers) and second reroute (1,207 s, 0 violations), finish
+     - 03:47
+   * - Partition sign-off (beside the top's layout)
+     - 02:34
+   * - Top sign-off
+     - 04:26
+
+``egress_port`` ended **SIGNOFF PASS**, 28 checks passing: setup +2.6 ps at SS, hold +5.6 ps at FF in func and
++5.1 ps in shift, shift setup +3,910 ps, clock-pin slew 34.0 ps at TT, slew 0.2543 ns at worst (FF), IR drop
+0.242%, power 25.17 mW, utilization 61.1%, drc, lvs and mutants (28 of 30, 17 of 20) pass. Its slew session
+found one pin within 5% of the limit and added one buffer, so the partition was routed twice.
+
+``banteng`` ended **SIGNOFF FAIL**, 26 checks passing; failed: slack, electrical; open: goals. Every clock item
+passes (clock-pin slew 38.5 ps at TT on 4,019 pins, port skew 27.3 ps at SS), setup passes (+1.5 ps at SS, shift
++3,857 ps), and slew passes on every data pin and partition input (the slew session put buffers beside 11 inputs
+and on 4 nets). The misses, from sign-off's reports::
+
+    hold/func/FF: -0.018646 ns, u_register_unit.u_reg_block.key_wdata[19]/QN to
+                  u_register_unit.u_reg_bridge.held_addr[7]/SI; 9 of 9713 endpoints miss
+    output_hold/func/FF: -0.017868 ns, u_register_unit.u_reg_block.reg_irq/QN to reg_irq; 3 of 371 endpoints miss
+    slew/func/SS: 1 pins over; worst clksplit_2_feed_1/A 0.3208 ns (at most 0.32)
+
+The capture clock of the hold path runs from ``clkbuf_2_2_0_clk_reg`` over a 50.4 fF net into the feed repeater
+``clksplit_2_feed_1``, which takes 138 ps at that slew, so ``held_addr[7]`` is clocked at 420.7 ps against
+``key_wdata[19]``'s 284.8 ps. The ECO's hold sessions ran on the first reroute; the slew session skips clock nets,
+and reported the same pin at 0.3215 ns before the second reroute. Repeaters nearer than 100 um on that feed and a
+hold session after the second reroute are the next fixes. The ``reg_irq`` output hold was not traced.
+
+The project's own checks started after the top's sign-off. Of them, the IR sum passed (0.614%), the partition's
+utilization passed and the top's failed (17.4%); the rest had not finished when this record was written, and
+attempt 2's results above are the latest for them. The stamp-latency check in this run fails as in attempt 2,
+since its fix came later. Run at 1c5b39f on this attempt's two netlists (``make stamp-latency`` in a separate
+clone), 28 of its 40 runs had finished when this was written, all BENCH PASS with stamps of 16 cycles.

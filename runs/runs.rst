@@ -576,3 +576,25 @@ Runs
      - 0 (route)
      - die 117,756
      - eco-slew-trials.rst
+   * - release 1.1 attempt 3, partition
+     - c3b1ad5
+     - egress_port
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +2.6 (SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 (route)
+     - die 21,141
+     - release-1.1.rst
+   * - release 1.1 attempt 3, top
+     - c3b1ad5
+     - banteng
+     - sign-off (SIGNOFF FAIL: slack, electrical; open goals)
+     - +1.5 (SS)
+     - 0
+     - -18.6 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - release-1.1.rst

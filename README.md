@@ -9,32 +9,36 @@ the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz cloc
 
 <img src="doc/images/banteng_final.png" width="480" alt="banteng after routing in the release 1.1 run: four partitions in a row along the south edge, the memory column between ports 1 and 2, the top's logic in the band along the north edge, cells coloured by unit">
 
-The picture shows the routed top of the release 1.1 run at 713a7cc (481.9 x 241.1 um core), drawn without fill:
+The picture shows the routed top of the release 1.1 run at c3b1ad5 (481.9 x 241.1 um core), drawn without fill:
 standard cells coloured by unit, the memories and partitions as boxes, and the clock wires.
 doc/images/egress_port_final.png shows the routed partition of the same run in the same way.
 
 ## Release 1.1 run
 
-The release 1.1 run is the clean-checkout `make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record` of 713a7cc
-recorded in runs/release-1.1.rst (attempt 2). It built both levels to GDS and ran both sign-off runs and every
-project check unattended in 191 minutes.
+The release 1.1 run is the clean-checkout `make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record` of c3b1ad5
+recorded in runs/release-1.1.rst (attempt 3). It built both levels to GDS and ran both sign-off runs unattended.
 
 - `egress_port` is **signed off**: SIGNOFF PASS with 28 checks passing.
-- `banteng` is **not signed off**. The run ended SIGNOFF FAIL with 25 checks passing, because every slack item
-  passed and the pending row kept for the top's hold miss of release 1.0 matched nothing. With that row removed
-  (4839cf3), sign-off of the same databases ends SIGNOFF OPEN with 26 checks passing; open: clocks (clock-pin slew
-  152.3 ps at TT on 9 pins of one leaf net), electrical (slew on 13 pins at SS, 0.5386 ns worst) and goals (die
-  area).
-- The project's checks: flat timing, clock skew, scan shift, four-state reset, the IR sum, the idle power ratio and
-  the partition's utilization pass. The stamp-latency check fails on a fault in its own cell models (below), the
-  hand-off read-back fails on the top's Liberty model, and the top's utilization fails with its outline.
+- `banteng` is **not signed off**: SIGNOFF FAIL with 26 checks passing; failed: slack (hold -18.6 ps at FF on 9
+  clk_reg endpoints behind the tree's feed repeater `clksplit_2_feed_1`, and -17.9 ps at the `reg_irq` output, not
+  traced) and electrical (slew 0.3208 ns against 0.32 on that repeater's input); open: goals (die area). Its clock items all pass (clock-pin slew 38.5 ps), and
+  every data pin passes the slew limit.
+- The project's checks: the IR sum (0.614%) and the partition's utilization pass and the top's utilization (17.4%) fails
+  with its outline; the other own checks of attempt 3 (flat timing, clock skew, scan shift, four-state, idle power,
+  stamp offset, hold census, hand-off read-back) had not finished when this was written, so attempt 2's results
+  (runs/release-1.1.rst) are the latest for them.
+- The stamp-latency check's runs failed in the release on a simulator fault in its cell models, found after the run
+  had started and fixed at 1c5b39f. With the fix, 28 of its 40 runs on this release's netlists had finished at the
+  time of writing, all passing with stamps of 16 cycles.
 
-Release 1.0 (runs/release-1.0.rst, flow at 03f153a) signed off the partition; its top ended SIGNOFF FAIL on hold
-(-15.6 ps at FF), clock-pin slew, port skew, slew and die area.
+Release 1.1 attempt 2 (713a7cc) ended SIGNOFF OPEN at the top on clock-pin slew, slew on 13 pins and die area, with
+every slack item passing. Release 1.0 (runs/release-1.0.rst) signed off the partition; its top ended SIGNOFF FAIL on
+hold (-15.6 ps at FF), clock-pin slew, port skew, slew and die area.
 
 ## Targets and measured results
 
-"Release 1.1" is the run above; the other runs are named in runs/runs.rst. Each figure's record is in runs/.
+"Release 1.1" is attempt 3 above where a row says so, and attempt 2 otherwise, since attempt 3's own checks had not
+finished when this was written; the other runs are named in runs/runs.rst. Each figure's record is in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,10 +49,10 @@ Release 1.0 (runs/release-1.0.rst, flow at 03f153a) signed off the partition; it
 | Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | release 1.1 |
 | Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,508 (11,541 flops) at synthesis | release 1.1 |
 | Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | release 1.1 |
-| Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks | release 1.1 |
-| Top whole sign-off run | SIGNOFF PASS | OPEN, 26 checks pass; open: clocks, electrical, goals (FAIL in the run itself, on the stale slack row) | release 1.1, 4839cf3 |
-| Partition setup and hold, routed and extracted | 0 ps | PASS (setup +6.0 ps SS, hold +5.3 ps) | release 1.1 |
-| Top setup and hold, routed and extracted | 0 ps | PASS at every corner and mode (setup +19.2 ps SS, hold +0.5 ps FF, shift setup +3,888 ps) | release 1.1 |
+| Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks | release 1.1 (attempts 2 and 3) |
+| Top whole sign-off run | SIGNOFF PASS | FAIL, 26 checks pass; failed: slack (hold at FF), electrical (1 pin); open: goals | release 1.1 attempt 3 |
+| Partition setup and hold, routed and extracted | 0 ps | PASS (setup +2.6 ps SS, hold +5.1 ps FF) | release 1.1 attempt 3 |
+| Top setup and hold, routed and extracted | 0 ps | setup PASS (+1.5 ps SS, shift +3,857 ps); hold FAIL at FF, -18.6 ps on 9 clk_reg endpoints and -17.9 ps at `reg_irq` (attempt 2: every item passed, hold +0.5 ps) | release 1.1 attempt 3 |
 | IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.243%, 0.371%, 0.614% (PASS) | release 1.1 |
 | Power, workload at TT | | partition 25.18 mW; 123.1 mW in the top's power check | release 1.1 |
 | Hold buffers, partition | | 569 (141 SS, 428 FF); 1,873 in release 1.0 | hold census, release 1.1 |
@@ -58,7 +62,7 @@ Release 1.0 (runs/release-1.0.rst, flow at 03f153a) signed off the partition; it
 | clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | PASS: 566.3 ps and 90.0 ps at SS (top registers 476.3 to 566.3, partitions 492.9 to 537.6), 72.3 ps across levels at FF | clock-skew, release 1.1 |
 | Flat timing across the hierarchy | 0 ps | PASS in func and shift at SS and FF (clk_1g setup +12.5 ps at SS, hold +0.5 ps at FF) | flat-timing, release 1.1 |
 | Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 17.3%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
-| Hold ECO on the routed database | routes clean | 0 violations at both levels (partition 37 cells, top 458) | release 1.1 |
+| Hold ECO on the routed database | routes clean | 0 violations at both levels after both reroutes (partition 38 cells, top 591) | release 1.1 attempt 3 |
 | SLVT share of cells | at most 32% | 5.5% partition, 3.9% top (routed) | utilization, release 1.1 |
 | Partition utilization | 58% within 3 points | 60.7% routed (PASS) | utilization, release 1.1 |
 | Idle over full-load standard-cell power | at most 15% | PASS: 10.3% at SS (12.27 over 118.58 mW), 8.2% at TT, 8.1% at FF | idle-power-ratio, release 1.1 |
@@ -71,40 +75,35 @@ transmit FIFO that holds the start rule's lead (3,093 flops) and the parser's fr
 
 ## Closed and open
 
-Closed in the release 1.1 run, against release 1.0:
+Closed in release 1.1 against release 1.0:
 
-- Top setup and hold pass at every corner and mode (hold -15.6 ps at FF before). The memories' clock pins hang
-  beside the register tree, and hold buffers fell from 5,073 to 2,202.
-- Flat timing passes in both modes at SS and FF (func SS -283.2 ps and shift SS -293.6 ps before). The partition's
-  views read their SPEF and carry the derates, and `scan_en` has a fanout tree.
-- Flat clk_1g insertion (566.3 ps) and skew across levels (90.0 ps) pass (661.9 and 116.9 ps before). The clk_1g
-  port drives the trunk alone, and the top's registers are balanced to the partitions' mean register latency.
-- Port skew passes at the top (registers of other units leave the memory column), and the partition's utilization
-  passes at 60.7% (scan chains grouped by clock gate; 569 hold buffers).
+- The top's clock items pass: clock-pin slew, port skew and the tree (attempt 3). The tree stage moves registers that
+  the tree builder left more than 40 um from their leaf buffer, and puts repeaters on long clock feeds.
+- Slew on every data pin and partition input of the top passes (attempt 3). After the first reroute, a session at
+  SS puts buffers beside partition inputs over 75 ps and halfway along nets near the limit, and the top is routed
+  again (runs/eco-slew-trials.rst).
+- Flat timing passed in both modes at SS and FF, and flat clk_1g insertion (566.3 ps) and skew across levels (90.0
+  ps) passed in attempt 2 (661.9 and 116.9 ps in release 1.0).
+- The partition's utilization passes (61.1% at sign-off), with 569 hold buffers in attempt 2 (1,873 in release
+  1.0). Top hold buffers fell from 5,073 to 2,202 in attempt 2.
 
 Open, each with its figure and cause in signoff/pending:
 
-- Top clock-pin slew, 152.3 ps at TT on 9 pins: the tree builder hung `cfg_rdata[110]` on a leaf buffer 127 um away.
-- Top slew on 13 pins at SS (0.5386 ns worst): nets from the band into the west channel pass the 11.3 um gap between
-  port 1 and the packet-number memory, and grew in the final reroute.
+- Top hold at FF, -18.6 ps on 9 clk_reg endpoints, and top slew 0.3208 ns on one pin: the clk_reg feed repeater
+  `clksplit_2_feed_1` takes its input over 50.4 fF at 0.32 ns of slew and delays the bridge's clock by 138 ps. The
+  ECO's hold sessions ran before the second reroute. Output hold at `reg_irq` (-17.9 ps) was not traced.
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route.
-- The stamp-latency check: all 40 gate-level runs fail with bit 0 of byte 4 of every frame low. signoff's gatesim
-  and the idle-power bench pass on the same netlists, and with the idle-power check's cell models the check's bench
-  passes too; swapping model groups puts the fault in the check's scan flop models, whose function is the same, so a
-  race of the zero-delay simulation is the likely cause. It was not confirmed.
-- The hand-off read-back: the top's Liberty model against flat timing (1,049 of 1,494 figures at SS).
+- The stamp-latency check failed in the release on its cell models (fixed since, see above).
+- The hand-off read-back: the top's Liberty model against flat timing. Once the model carried its derates (0d05f9d),
+  341 of 1,494 figures at SS remained outside the tolerance on attempt 2's databases, most of them the forwarded
+  clock's reconvergence credit on the transmit outputs (42.8 ps), which a Liberty model cannot express.
 - The top's utilization (17.3%), which follows the outline.
-
-Since the release 1.1 run, the tree stage moves registers that the tree builder left more than 40 um from their
-leaf buffer, and puts repeaters on long clock feeds (580b3ca). On the top rebuilt from release 1.1 attempt 1's
-placement, sign-off's clock and slack items then all pass and slew misses on 3 pins (runs/clock-rebalance-trials.rst,
-trial G). No release run has used this change.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (27 minutes on a clean checkout with an empty HOME at 9877829): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
+| `make ci` | The test command (on a clean checkout with an empty HOME: 27 minutes at 9877829; 43 minutes at 1c5b39f, at low priority beside a release run): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
 | `make bench` | Builds the top-level testbench with Verilator and runs its twelve cases |
 | `make formal-tready-fresh`, `formal-tready-fresh-fails` | Proves with SymbiYosys that the transmit start's tready_fresh term is redundant while resets come only at the start, and that the proof fails with the settle count removed |
 | `make model-check` | Checks the reference model against the published test vectors |
@@ -118,7 +117,7 @@ trial G). No release run has used this change.
 | `make stamp-offset` | The stamp offset at the ports by STA on both final netlists at SS, TT and FF (a figure without a limit) |
 | `make check-floorplan-egress_port` | Holds the placed partition to the floorplan and scan targets |
 | `make picture-egress_port`, `picture-final-LEVEL` | Renders doc/images/egress_port_placed.png, or the finished level's layout to doc/images/LEVEL_final.png |
-| `make eco-LEVEL` | Slew and hold repair on the routed database with extracted parasitics, one session for each corner and mode, then setup at SS and one detailed route; part of the chain between `droute-LEVEL` and `final-LEVEL` (runs/hold-eco.rst, runs/clock-port-fixes.rst) |
+| `make eco-LEVEL` | Slew and hold repair on the routed database with extracted parasitics, one session for each corner and mode, then setup at SS and a detailed route; a session at SS then puts buffers beside partition inputs over 75 ps and halfway along nets near the slew limit, and routes again if it changed anything; part of the chain between `droute-LEVEL` and `final-LEVEL` (runs/hold-eco.rst, runs/clock-port-fixes.rst, runs/eco-slew-trials.rst) |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog (four-state check), SymbiYosys (the tready_fresh proof), KLayout's Python module, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
