@@ -356,4 +356,5 @@ The project's own checks started after the top's sign-off. Of them, the IR sum p
 utilization passed and the top's failed (17.4%); the rest had not finished when this record was written, and
 attempt 2's results above are the latest for them. The stamp-latency check in this run fails as in attempt 2,
 since its fix came later. Run at 1c5b39f on this attempt's two netlists (``make stamp-latency`` in a separate
-clone), 28 of its 40 runs had finished when this was written, all BENCH PASS with stamps of 16 cycles.
+clone) it passes: all 40 runs end BENCH PASS, with 636 stamps of 16 cycles (``STAMP LATENCY PASS: 16 cycles in 636
+stamps``).

@@ -28,8 +28,8 @@ recorded in runs/release-1.1.rst (attempt 3). It built both levels to GDS and ra
   stamp offset, hold census, hand-off read-back) had not finished when this was written, so attempt 2's results
   (runs/release-1.1.rst) are the latest for them.
 - The stamp-latency check's runs failed in the release on a simulator fault in its cell models, found after the run
-  had started and fixed at 1c5b39f. With the fix, 28 of its 40 runs on this release's netlists had finished at the
-  time of writing, all passing with stamps of 16 cycles.
+  had started and fixed at 1c5b39f. With the fix, `make stamp-latency` on this release's two netlists passes: all
+  40 runs, 636 stamps of 16 cycles.
 
 Release 1.1 attempt 2 (713a7cc) ended SIGNOFF OPEN at the top on clock-pin slew, slew on 13 pins and die area, with
 every slack item passing. Release 1.0 (runs/release-1.0.rst) signed off the partition; its top ended SIGNOFF FAIL on
@@ -43,7 +43,7 @@ finished when this was written; the other runs are named in runs/runs.rst. Each 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.8 Gb/s (sign-off's bench_block_gbps) | release 1.1 (bench) |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); the gate-level stamp-latency check measures no stamp, since its runs fail (see Open) | release 1.1 |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); gate-level, 636 stamps of 16 cycles in 40 runs on release 1.1 attempt 3's netlists at 1c5b39f (the release's own run of the check failed, see Open) | release 1.1 |
 | Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.951 to 15.965 ns at SS, 15.963 to 15.976 at TT, 15.968 to 15.980 at FF, 14.0 ps across ports at most | stamp-offset, release 1.1 |
 | Top-level testbench | passes | 12 of 12 runs pass | release 1.1 (bench) |
 | Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | release 1.1 |
@@ -93,7 +93,8 @@ Open, each with its figure and cause in signoff/pending:
   `clksplit_2_feed_1` takes its input over 50.4 fF at 0.32 ns of slew and delays the bridge's clock by 138 ps. The
   ECO's hold sessions ran before the second reroute. Output hold at `reg_irq` (-17.9 ps) was not traced.
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route.
-- The stamp-latency check failed in the release on its cell models (fixed since, see above).
+- The stamp-latency check failed in the release on its cell models; it passes on the same netlists since 1c5b39f,
+  which no release run has used yet.
 - The hand-off read-back: the top's Liberty model against flat timing. Once the model carried its derates (0d05f9d),
   341 of 1,494 figures at SS remained outside the tolerance on attempt 2's databases, most of them the forwarded
   clock's reconvergence credit on the transmit outputs (42.8 ps), which a Liberty model cannot express.
