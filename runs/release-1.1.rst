@@ -352,7 +352,8 @@ The capture clock of the hold path runs from ``clkbuf_2_2_0_clk_reg`` over a 50.
 and reported the same pin at 0.3215 ns before the second reroute. Repeaters nearer than 100 um on that feed and a
 hold session after the second reroute are the next fixes. The ``reg_irq`` output hold was not traced.
 
-The project's own checks started after the top's sign-off. Of them, the IR sum passed (0.614%), the partition's
+The project's own checks started after the top's sign-off. Of them, scan shift passed (8 and 4 chains), the IR sum
+passed (0.614%), the partition's
 utilization passed and the top's failed (17.4%); the rest had not finished when this record was written, and
 attempt 2's results above are the latest for them. The stamp-latency check in this run fails as in attempt 2,
 since its fix came later. Run at 1c5b39f on this attempt's two netlists (``make stamp-latency`` in a separate

@@ -21,12 +21,12 @@ recorded in runs/release-1.1.rst (attempt 3). It built both levels to GDS and ra
 - `egress_port` is **signed off**: SIGNOFF PASS with 28 checks passing.
 - `banteng` is **not signed off**: SIGNOFF FAIL with 26 checks passing; failed: slack (hold -18.6 ps at FF on 9
   clk_reg endpoints behind the tree's feed repeater `clksplit_2_feed_1`, and -17.9 ps at the `reg_irq` output, not
-  traced) and electrical (slew 0.3208 ns against 0.32 on that repeater's input); open: goals (die area). Its clock items all pass (clock-pin slew 38.5 ps), and
-  every data pin passes the slew limit.
-- The project's checks: the IR sum (0.614%) and the partition's utilization pass and the top's utilization (17.4%) fails
-  with its outline; the other own checks of attempt 3 (flat timing, clock skew, scan shift, four-state, idle power,
-  stamp offset, hold census, hand-off read-back) had not finished when this was written, so attempt 2's results
-  (runs/release-1.1.rst) are the latest for them.
+  traced) and electrical (slew 0.3208 ns against 0.32 on that repeater's input); open: goals (die area). Its clock
+  items all pass (clock-pin slew 38.5 ps), and every data pin passes the slew limit.
+- The project's checks: scan shift (8 and 4 chains), the IR sum (0.614%) and the partition's utilization pass, and
+  the top's utilization (17.4%) fails with its outline. The other own checks of attempt 3 (flat timing, clock skew,
+  four-state, idle power, stamp offset, hold census, hand-off read-back) had not finished when this was written, so
+  attempt 2's results (runs/release-1.1.rst) are the latest for them.
 - The stamp-latency check's runs failed in the release on a simulator fault in its cell models, found after the run
   had started and fixed at 1c5b39f. With the fix, `make stamp-latency` on this release's two netlists passes: all
   40 runs, 636 stamps of 16 cycles.
