@@ -164,6 +164,9 @@ eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STE
 	$(OPENROAD) -log $(BUILD_ROOT)/$(1)/$(3).log flow/lib/eco.tcl > /dev/null \
 	|| (grep -E 'ERROR|FLW' $(BUILD_ROOT)/$(1)/$(3).log; exit 1)
 
+# Hold is repaired again at FF in both modes after the first reroute, on its extracted wires: in release 1.1
+# attempt 3 the last hold session ran before it, and the top missed hold by 18.6 ps at FF behind a clock feed
+# net that the reroute had left slower. The last route then takes the new cells.
 $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/eco.tcl
 	$(call eco_step,$*,routed,eco_slow,func,SS,design hold)
 	$(call eco_step,$*,eco_slow,eco_fast,func,FF,design hold)
@@ -174,5 +177,7 @@ $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc const
 	$(call eco_step,$*,eco_shift_typical,eco_last,func,SS,design setup hold)
 	$(call eco_step,$*,eco_last,eco_route,,SS,route)
 	$(call eco_step,$*,eco_route,eco_split,func,SS,split)
-	$(call eco_step,$*,eco_split,eco,,SS,route)
+	$(call eco_step,$*,eco_split,eco_hold,func,FF,hold)
+	$(call eco_step,$*,eco_hold,eco_hold_shift,shift,FF,hold)
+	$(call eco_step,$*,eco_hold_shift,eco,,SS,route)
 	grep FLW-0073 $(@D)/eco.log

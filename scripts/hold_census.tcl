@@ -14,7 +14,8 @@ set stages {
   placed {} cts_tree {} repair_slow {func SS} repair_fast {func FF} repair_shift {shift FF}
   repair_shift_slow {shift SS} cts {func SS} groute {} routed {} eco_slow {func SS} eco_fast {func FF}
   eco_shift {shift FF} eco_shift_slow {shift SS} eco_typical {func TT} eco_shift_typical {shift TT}
-  eco_last {func SS} eco_route {} eco_split {func SS} eco {} final {}
+  eco_last {func SS} eco_route {} eco_split {func SS} eco_hold {func FF} eco_hold_shift {shift FF}
+  eco {} final {}
 }
 
 # Hold repair names its cells holdN in every session, the ECO's included. A name is counted at the first

@@ -19,6 +19,89 @@ estimate_parasitics -placement
 
 set clock_buffer BUFx12_ASAP7_75t_L
 
+# Points for a feed's repeaters, evenly along a path from the driver to the loads' middle that stays off the
+# macros and partitions. On the straight line, clksplit_2's repeater (release 1.1 attempt 3) fell inside port 1,
+# the legaliser took it 168 um from its driver to the memory column, and the feed's first net carried 50.4 fF
+# at 0.32 ns of slew: the repeater then took 138 ps, and the clk_reg registers behind it missed hold by 18.6 ps
+# at FF. The straight line is tried first, then the two L-shaped paths (across, then along; and the reverse).
+proc point_is_free {x y} {
+  set halo 1000
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $halo && $x <= $x1 + $halo && $y >= $y0 - $halo && $y <= $y1 + $halo} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc feed_points {x0 y0 x1 y1 count name} {
+  if {$count == 0} {
+    return {}
+  }
+  set across [expr {abs($x1 - $x0)}]
+  set along [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  set length [expr {$across + $along}]
+  foreach shape {straight x_first y_first} {
+    set points {}
+    set free 1
+    for {set step 1} {$step <= $count} {incr step} {
+      set fraction [expr {double($step) / ($count + 1)}]
+      set s [expr {$length * $fraction}]
+      switch $shape {
+        straight {
+          set x [expr {int($x0 + ($x1 - $x0) * $fraction)}]
+          set y [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        }
+        x_first {
+          if {$s <= $across} {
+            set x [expr {int($x0 + $sx * $s)}]
+            set y $y0
+          } else {
+            set x $x1
+            set y [expr {int($y0 + $sy * ($s - $across))}]
+          }
+        }
+        y_first {
+          if {$s <= $along} {
+            set x $x0
+            set y [expr {int($y0 + $sy * $s)}]
+          } else {
+            set x [expr {int($x0 + $sx * ($s - $along))}]
+            set y $y1
+          }
+        }
+      }
+      if {![point_is_free $x $y]} {
+        set free 0
+      }
+      lappend points [list $x $y]
+    }
+    if {$free} {
+      utl::info FLW 175 "$name: feed repeaters on the $shape path"
+      return $points
+    }
+  }
+  utl::warn FLW 176 "$name: every path to the loads crosses a macro; repeaters on the straight line"
+  set points {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    lappend points [list [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
+  }
+  return $points
+}
+
+set ::macro_boxes {}
+set ::feed_splits {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # A tree net whose driver stands far from its loads: at the top, the tree builder's clk_reg buffer in the band
 # drove 14 leaf buffers in the memory column 170 um away at 0.596 ns of slew. Such a net gets a clock buffer
 # at the middle of its loads. The level's own trunk is left as it is drawn. Nets up to 150 um, such as the
@@ -95,6 +178,9 @@ proc split_long_clock_nets {limit_um} {
       set input [odb::dbNet_create $block ${name}_feed_${step}_net]
       $input setSigType CLOCK
       [$repeater findITerm Y] connect $input
+    }
+    if {$repeaters > 0} {
+      lappend ::feed_splits [list $name $repeaters]
     }
     [$buffer findITerm A] connect $input
     utl::info FLW 66 [format "%s: %d loads up to %.0f um from its driver take %s at their middle, %d repeaters before it" \
@@ -313,6 +399,61 @@ utl::info FLW 67 "[split_long_clock_nets 150] long clock nets split after balanc
 
 detailed_placement
 check_placement
+# The repeaters go where the split left them only once the driver and the split buffer stand on legal sites:
+# before legalisation either can lie over a partition, and every path between them then crosses one.
+proc place_feed_repeaters {} {
+  set block [ord::get_db_block]
+  set placed {}
+  foreach split $::feed_splits {
+    lassign $split name count
+    set first [$block findInst ${name}_feed_1]
+    set buffer [$block findInst $name]
+    if {$first eq "NULL" || $buffer eq "NULL"} {
+      utl::error FLW 179 "$name or its first feed repeater is gone before the repeaters are placed"
+    }
+    set driver ""
+    foreach iterm [[[$first findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 179 "${name}_feed_1 has no driver"
+    }
+    set box [$driver getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [$buffer getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step 0
+    foreach point [feed_points $x0 $y0 $x1 $y1 $count $name] {
+      incr step
+      set repeater [$block findInst ${name}_feed_$step]
+      lassign $point x y
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      lappend placed [list ${name}_feed_$step $x $y]
+    }
+  }
+  return $placed
+}
+set feed_repeaters [place_feed_repeaters]
+if {[llength $feed_repeaters] > 0} {
+  detailed_placement
+  check_placement
+}
+# a feed repeater that the legaliser moved far from its point lengthens the feed net that it was to halve
+foreach entry $feed_repeaters {
+  lassign $entry name x y
+  lassign [[[ord::get_db_block] findInst $name] getLocation] px py
+  set moved [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+  if {$moved > 10} {
+    utl::warn FLW 177 [format "%s moved %.1f um from its point in legalisation" $name $moved]
+  } else {
+    utl::info FLW 178 [format "%s placed %.1f um from its point" $name $moved]
+  }
+}
 utl::info FLW 60 "clock tree took [expr {[clock seconds] - $start}] s"
 
 global_connect
