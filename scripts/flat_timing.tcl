@@ -147,6 +147,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set late [get_property $pin arrival_max_rise]
   set value [expr {($early + $late) / 2.0}]
   dict set latency $instance $value
+  if {[string match clk_1g* $clock] && (![info exists earliest] || $value < [lindex $earliest 1])} {
+    set earliest [list $instance $value]
+  }
+  if {[string match clk_1g* $clock] && (![info exists latest] || $value > [lindex $latest 1])} {
+    set latest [list $instance $value]
+  }
   set level [expr {[regexp {^(u_port\d)/} $instance -> copy] ? $copy : "top"}]
   regsub {_port\d$} $clock {} domain
   dict lappend domain_pins [list $level $domain] $value
@@ -197,6 +203,8 @@ foreach key [lsort [dict keys $domain_pins]] {
 set skew [expr {[tcl::mathfunc::max {*}$levels_1g] - [tcl::mathfunc::min {*}$levels_1g]}]
 puts $clock_report [format "clk_1g across levels: skew %.1f, budget 100 %s" $skew \
                       [judge "clk_1g skew across levels" $skew 100]]
+puts $clock_report [format "clk_1g earliest register %s at %.1f, latest %s at %.1f" [lindex $earliest 0] \
+                      [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
 
 # Crossings between clk_1g and each copy's divided clocks, taken on the worst setup and the worst
 # hold path into every crossing endpoint.
