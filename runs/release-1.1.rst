@@ -350,12 +350,40 @@ The capture clock of the hold path runs from ``clkbuf_2_2_0_clk_reg`` over a 50.
 ``clksplit_2_feed_1``, which takes 138 ps at that slew, so ``held_addr[7]`` is clocked at 420.7 ps against
 ``key_wdata[19]``'s 284.8 ps. The ECO's hold sessions ran on the first reroute; the slew session skips clock nets,
 and reported the same pin at 0.3215 ns before the second reroute. Repeaters nearer than 100 um on that feed and a
-hold session after the second reroute are the next fixes. The ``reg_irq`` output hold was not traced.
+hold session after the second reroute are the next fixes.
 
-The project's own checks started after the top's sign-off. Of them, scan shift passed (8 and 4 chains), the IR sum
-passed (0.614%), the partition's
-utilization passed and the top's failed (17.4%); the rest had not finished when this record was written, and
-attempt 2's results above are the latest for them. The stamp-latency check in this run fails as in attempt 2,
+The project's own checks started after the top's sign-off, and their phase was stopped at 05:08, unfinished, when
+the machine's working session ended. These had ended by then:
+
+.. list-table:: Own checks of attempt 3
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - PASS, 8 and 4 chains
+   * - Four-state
+     - PASS, 7 and 21 control outputs known after reset
+   * - IR sum
+     - PASS, 0.614%
+   * - Utilization
+     - ``egress_port`` PASS; ``banteng`` FAIL, 17.4%
+   * - Flat timing
+     - func and shift PASS at SS; FAIL at FF, 12 clk_reg hold endpoints at -18.6 ps (the same paths as sign-off's)
+   * - Clock skew
+     - FAIL at SS, clk_1g across levels 123.0 ps against 100 (top 468.4 to 591.4 ps, partitions 474.2 to 529.5);
+       PASS at FF (96.9 ps)
+
+Idle power, stamp offset, the hold census and the hand-off read-back did not run. The skew across levels was
+90.0 ps in attempt 2. Its cause is in runs/clock-skew-levels.rst: the top's clock tree is balanced on placement
+estimates, which were 32 ps apart at SS for the top's clk_1g registers, and routing spread them to 123 ps.
+
+The ``reg_irq`` output hold miss has the same cause as the register hold miss. The register port's budgets are
+set against the mean arrival of clk_reg, and the register that the constraints take as that reference
+(``u_register_unit.u_reg_block.bridge_addr[7]``) is clocked through ``clksplit_2_feed_1`` at 371.0 ps at FF, while
+``reg_irq`` is launched at 291.3 ps.
+
+The stamp-latency check in this run fails as in attempt 2,
 since its fix came later. Run at 1c5b39f on this attempt's two netlists (``make stamp-latency`` in a separate
 clone) it passes: all 40 runs end BENCH PASS, with 636 stamps of 16 cycles (``STAMP LATENCY PASS: 16 cycles in 636
 stamps``).
