@@ -551,7 +551,8 @@ them back (runs/handoff.rst).
      - ``banteng.spef``, the top's own nets
    * - Liberty
      - ``egress_port.SS.lib``, ``.TT.lib``, ``.FF.lib``
-     - ``banteng.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - ``banteng.SS.lib``, ``.TT.lib``, ``.FF.lib``, and ``banteng.SS.min.lib``, ``.TT.min.lib``, ``.FF.min.lib``
+       for minimum analysis
    * - SDC
      - ``egress_port.func.sdc``, ``egress_port.shift.sdc``
      - ``banteng.func.sdc``, ``banteng.shift.sdc``
@@ -567,7 +568,9 @@ with each forwarded clock related to ``clk_1g``. The partition's models of relea
 (Open items), and the top's models contain them, so the read-back check finds the top's models faster than flat
 timing. Since 96838ba the flow writes the partition's models from their extracted parasitics, adds the derates to
 every input's setup and hold value, and limits every input pin to 100 ps of slew, which the integrating level must
-meet (runs/boundary-and-clock-trials.rst). Timing of the association,
+meet (runs/boundary-and-clock-trials.rst). The top's clock-to-output tables are timed again with each port's wire,
+which ``write_timing_model`` leaves out, and the ``.min.lib`` models hold each output's earliest arrival, since the
+writer gives only the latest (runs/handoff.rst). Timing of the association,
 packet-number and bank macros rests on a typical-only model derated by 10%, so figures that depend on them are
 estimates. The measured stamp latency, the idle power ratio and the sign-off status are reported in the README.
 

@@ -1,4 +1,4 @@
-# Read-back of the hand-off views: both abstracts in OpenROAD, and the top's Liberty model in OpenSTA against the
+# Read-back of the hand-off views: both abstracts in OpenROAD, and the top's Liberty models in OpenSTA against the
 # flat design at every port, one corner a session. The flat design is each level's final netlist and parasitics
 # where its signoff run writes them (FLAT_* and flat_env of flow/signoff_reports.mk).
 HANDOFF_CHECK := $(HANDOFF_ROOT)/check
@@ -35,7 +35,8 @@ $(HANDOFF_CHECK)/%.flat.txt: scripts/handoff_flat.tcl scripts/handoff_ports.tcl 
 
 # the report carries the verdict, so a failing check still writes it and the rule goes on
 $(HANDOFF_CHECK)/%.rpt: $(HANDOFF_CHECK)/%.flat.txt $(HANDOFF_CHECK)/abstract.rpt scripts/handoff_check.tcl \
-		scripts/handoff_ports.tcl $$(wildcard $(HANDOFF_ROOT)/banteng/banteng.$$*.lib $(HANDOFF_ROOT)/banteng/banteng.v)
+		scripts/handoff_ports.tcl $$(wildcard $(HANDOFF_ROOT)/banteng/banteng.$$*.lib $(HANDOFF_ROOT)/banteng/banteng.$$*.min.lib \
+		$(HANDOFF_ROOT)/banteng/banteng.v)
 	rm -f $@
 	CORNER=$* HANDOFF_DIR=$(HANDOFF_ROOT)/banteng REPORT_DIR=$(@D) FLAT_FIGURES=$< ABSTRACT_REPORT=$(@D)/abstract.rpt \
 		$(HANDOFF_STA) scripts/handoff_check.tcl > $(@D)/$*.log 2>&1 || true
@@ -51,19 +52,26 @@ handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner).rp
 	if [ $$status = 0 ]; then echo "HANDOFF-CHECK PASS"; else echo "HANDOFF-CHECK FAIL"; fi; \
 	exit $$status
 
-# The check must reject the slow model with the fab_tready arc 10% slow (about 75 ps at its load), and the top's
+# The check must reject the slow model with the fab_tready arc 10% slow (about 75 ps at its load), the slow model
+# with the tx2_tvalid arc 10% fast (kinder than flat timing even with its reconvergence credit), and the top's
 # abstract with the reg_irq pin renamed.
 HANDOFF_CASES := $(HANDOFF_CHECK)/cases
 
 handoff-check-fails: $(HANDOFF_CHECK)/SS.flat.txt $(HANDOFF_CHECK)/abstract.rpt
 	rm -rf $(HANDOFF_CASES)
-	mkdir -p $(HANDOFF_CASES)/arc $(HANDOFF_CASES)/pin/banteng $(HANDOFF_CASES)/pin/egress_port
+	mkdir -p $(HANDOFF_CASES)/arc $(HANDOFF_CASES)/kinder $(HANDOFF_CASES)/pin/banteng $(HANDOFF_CASES)/pin/egress_port
 	tclsh scripts/handoff_scale_arc.tcl $(HANDOFF_ROOT)/banteng/banteng.SS.lib $(HANDOFF_CASES)/arc/banteng.SS.lib fab_tready 1.1
 	! CORNER=SS HANDOFF_DIR=$(HANDOFF_ROOT)/banteng MODEL=$(HANDOFF_CASES)/arc/banteng.SS.lib REPORT_DIR=$(HANDOFF_CASES)/arc \
 		FLAT_FIGURES=$(HANDOFF_CHECK)/SS.flat.txt ABSTRACT_REPORT=$(HANDOFF_CHECK)/abstract.rpt \
 		$(HANDOFF_STA) scripts/handoff_check.tcl > $(HANDOFF_CASES)/arc/SS.log 2>&1
 	grep -E '^fab_tready +output_max .*MISS$$' $(HANDOFF_CASES)/arc/SS.ports.rpt
 	tail -1 $(HANDOFF_CASES)/arc/SS.rpt | grep -x 'HANDOFF-CHECK FAIL'
+	tclsh scripts/handoff_scale_arc.tcl $(HANDOFF_ROOT)/banteng/banteng.SS.lib $(HANDOFF_CASES)/kinder/banteng.SS.lib tx2_tvalid 0.9
+	! CORNER=SS HANDOFF_DIR=$(HANDOFF_ROOT)/banteng MODEL=$(HANDOFF_CASES)/kinder/banteng.SS.lib REPORT_DIR=$(HANDOFF_CASES)/kinder \
+		FLAT_FIGURES=$(HANDOFF_CHECK)/SS.flat.txt ABSTRACT_REPORT=$(HANDOFF_CHECK)/abstract.rpt \
+		$(HANDOFF_STA) scripts/handoff_check.tcl > $(HANDOFF_CASES)/kinder/SS.log 2>&1
+	grep -E '^tx2_tvalid +output_max .*KINDER$$' $(HANDOFF_CASES)/kinder/SS.ports.rpt
+	tail -1 $(HANDOFF_CASES)/kinder/SS.rpt | grep -x 'HANDOFF-CHECK FAIL'
 	sed -e 's/^\(  *\)PIN reg_irq$$/\1PIN reg_irq_renamed/' -e 's/^\(  *\)END reg_irq$$/\1END reg_irq_renamed/' \
 		$(HANDOFF_ROOT)/banteng/banteng.lef > $(HANDOFF_CASES)/pin/banteng/banteng.lef
 	ln -sf $(abspath $(HANDOFF_ROOT))/banteng/banteng.v $(HANDOFF_CASES)/pin/banteng/banteng.v

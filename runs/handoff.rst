@@ -17,11 +17,13 @@ OpenROAD reads the kit's technology, cell and memory LEFs and both abstracts, an
 reader fails the check. Each abstract's signal pins must match its netlist's ports by name and direction, bit for
 bit, and the top's netlist must link against the kit and four ``egress_port`` abstracts.
 
-OpenSTA reads the top's model of each corner as the only cell of a wrapper netlist with the top's ports. Every
-warning of the Liberty reader fails the check, and the model's pins must match the netlist's ports. The functional
-constraints are restated with every external delay at zero, since the SDC counts its budgets from the mean clock
-arrival at the registers, which a model does not have. Clocks, transmit multicycles, case analysis, loads and
-derates are those of ``constraints/banteng.func.sdc``, and the inputs are driven ideally, as the model is written.
+OpenSTA reads the top's two models of each corner as the only cell of a wrapper netlist with the top's ports:
+``banteng.SS.lib`` for the maximum analysis and ``banteng.SS.min.lib``, which holds the earliest arrivals at the
+outputs, for the minimum analysis. Every warning of the Liberty reader fails the check, and the pins of both models
+must match the netlist's ports. The functional constraints are restated with every external delay at zero, since
+the SDC counts its budgets from the mean clock arrival at the registers, which a model does not have. Clocks,
+transmit multicycles, case analysis, loads and derates are those of ``constraints/banteng.func.sdc``, and the
+inputs are driven ideally, as the model is written.
 The same constraints are applied to the flat design, both netlists linked with each level's parasitics and each
 partition's divided clocks, and each port is timed in both:
 
@@ -42,6 +44,14 @@ A figure passes when the model lies within 10 ps or 3% of the flat figure, which
 specification's hold uncertainty and its setup uncertainty as a share of the period, the margin that the top's
 constraints already hold for clock effects that its own timing does not see. A port that is timed on one side only,
 an unread line, a missing view or no port compared fails the check.
+
+On the transmit ports the data and the forwarded clock share each partition's clock path up to
+``u_divider.u_mux_250.u_mux/Y``, and flat timing removes the reconvergence pessimism of that path, 41.2 to 42.9 ps
+at SS. A Liberty model has no such common path. Each figure is therefore compared without the credit that the
+timer reports for its own path, and the flat figures list that credit beside each figure. A model figure kinder
+than the flat figure with its credit fails outright, since a chip-level check with that model would then pass a
+path that the layout fails. On release 1.1 attempt 2's transmit figures at SS, timing the flat design again with
+the removal switched off gave each figure plus its listed credit within 0.01 ps.
 
 Faults found in the hand-off script
 -----------------------------------
@@ -234,3 +244,99 @@ The causes are those found on the closure pass: the partition's views have no wi
 model inherits for every path through a partition, and ``write_timing_model`` leaves the derates out of setup and
 hold values. The transmit figures, which run through the partitions, miss by as much as before. The fix of the
 partition's views was not taken into release 1.0 (runs/clock-port-fixes.rst), so the check stays failed.
+
+Release 1.1
+-----------
+
+At 0d05f9d the read-back of release 1.1 attempt 2's databases missed 341 of 1,494 port figures at SS, 343 at TT
+and 347 at FF. The views, the flat figures and the check were then written again from the same databases, after
+three changes: the comparison without reconvergence credit described above, output arcs timed with their port
+wires, and a second library with the earliest arrivals.
+
+``write_timing_model`` times each output with no load on its port and adds the load through the driving cell's
+own delay table. The wire from that cell to the port then neither slows with the load nor degrades the slew.
+Behind ``wire9638`` on ``scan_out[29]`` the port wire takes 48.2 ps in the writer's session and 84.5 ps in flat
+timing with the port's 10 fF, where the slew at the port is 255.8 ps and the model gave 41.3 ps. The SPEF read
+and the read-back's load were correct: the top's SPEF is the sign-off run's own, and the model's pin carries the
+wire's 23.4 fF as its capacitance. flow/lib/handoff.tcl now times every clock-to-output arc of the top again at
+each load of its table, with the wire. The timer keeps a net's reduced parasitics when a port load changes, so
+the SPEF is read again at each load. With no load on the port the new arrivals agree with the writer's within
+0.01 ps at every corner.
+
+``write_timing_model`` also writes the latest arrival only, which a reader then takes for the earliest as well.
+The earliest clock-to-output of ``fab_port_ready[3]`` came out 21.2 ps late at SS, kinder to a hold check than
+the layout. The same session now writes ``banteng.<corner>.min.lib`` with the earliest arrivals and slews of
+every output, the forwarded clocks among them, and the check reads it for the minimum analysis. At SS
+``fab_port_ready[3]`` now gives 625.8 ps in the model and in flat timing.
+
+.. list-table:: Port figures outside the tolerance, at 0d05f9d and now
+   :header-rows: 1
+
+   * - Ports and figure
+     - SS
+     - TT
+     - FF
+   * - Transmit outputs: latest clock-to-output
+     - 296, 0
+     - 296, 166
+     - 296, 0
+   * - Transmit outputs: earliest clock-to-output
+     - 0, 296
+     - 0, 296
+     - 0, 296
+   * - Transmit ``tready``: setup and hold
+     - 8, 8
+     - 6, 8
+     - 5, 8
+   * - ``scan_out`` and ``reg_err``: latest clock-to-output
+     - 11, 2
+     - 19, 5
+     - 25, 7
+   * - Other outputs: earliest clock-to-output
+     - 4, 1
+     - 4, 1
+     - 9, 3
+   * - ``scan_in``: setup and hold
+     - 22, 22
+     - 18, 18
+     - 12, 12
+   * - All
+     - 341, 329
+     - 343, 494
+     - 347, 326
+   * - Model kinder than flat with its credit
+     - not checked, 175
+     - not checked, 141
+     - not checked, 10
+
+The check still fails at every corner. Every remaining miss traces back to the partition's views, which are
+written by ``write_timing_model`` in the same way and which the top's model contains:
+
+* The views give each output the latest arrival only, and their output arcs leave out the load on the pin wire,
+  as the top's did. A path through a partition therefore
+  reaches the top's minimum library late: at SS the model's earliest ``tx1_tdata[28]`` arrives 668.1 ps after
+  ``clk_1g`` and flat timing's 652.9 ps.
+* The forwarded clock arc of the view leaves out the load on its pin wire. Flat timing spends 21.7 ps between
+  ``clkbuf_port_tx_clk`` and ``port_buffer_tx1_clk``, with 77.8 ps of slew at the buffer, and the top's session
+  0.1 ps and 29.3 ps. The model's forwarded clock is thus 16.3 ps early on the early side and 27.3 ps on the
+  late side at SS. That leaves every transmit earliest clock-to-output too late (46.0 ps worst at SS, kinder than
+  flat with its credit by up to 4.8 ps), ``tready`` setup 27.4 ps short and its hold 12.7 ps long. At TT it
+  puts 166 latest clock-to-output figures up to 11.9 ps above flat, just over the 10 ps tolerance on the
+  pessimistic side.
+* The view's ``scan_out`` pin wires have the same fault. ``u_port3/scan_out_buffer_5`` drives 40 fF and reaches
+  ``place6399`` after 124.0 ps with 383.7 ps of slew in flat timing, against 25.4 ps and 228.7 ps in the top's
+  session (``scan_out[29]``, -49.9 ps at SS).
+* The view's setup and hold values are scalars for an ideal input slope, while the top's wires bring 15 to 70
+  ps of slew to the partition's first cell at SS. Timed alone with that slew at its input, the partition's
+  ``scan_in`` figures move by 4.6 to 24.9 ps, and without that part every one of the 64 partition ``scan_in``
+  figures lies within the tolerance of flat timing (3.8 ps rms, 7.3 ps at most).
+
+The partition's view writer would need the two changes that the top's writer took, and setup and hold values
+that follow the input slew. Those views are the ones that the top was built and signed off with, so they were
+not changed here.
+
+``make handoff-check-fails`` rejected all three broken inputs: ``fab_tready output_max 797.0 724.5 0.0 72.5 21.7
+MISS``, ``tx2_tvalid output_max 388.9 467.7 41.4 -78.9 14.0 MISS KINDER`` and the renamed ``reg_irq``. A read-back
+with the minimum library missing, or with flat figures in the old format without credits, also fails. The views
+were written at 2 threads by ``flow/lib/handoff.tcl`` alone, on copies of attempt 2's ``final.odb`` and partition
+views, and neither ``make handoff-final`` nor the shift mode was run.

@@ -89,10 +89,24 @@ proc port_constraints {} {
   set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 }
 
+# Clock reconvergence pessimism removed from one path's slack, in ps, as the timer reports it. A report
+# without the figure stops the session.
+proc path_credit {path_end} {
+  sta::set_report_path_format json
+  sta::redirect_string_begin
+  sta::report_path_ends [list $path_end]
+  set text [sta::redirect_string_end]
+  sta::set_report_path_format full
+  if {![regexp {"crpr": (-?[0-9.]+(?:e[-+][0-9]+)?)} $text -> credit]} {
+    error "no reconvergence figure in the report of a path to [get_full_name [$path_end pin]]"
+  }
+  return [expr {abs($credit) * 1e12}]
+}
+
 # One line a port and figure: setup and hold for an input, latest and earliest clock-to-output for an
-# output. An output on a transmit port is counted from its forwarded clock at the port. A port can reach
-# endpoints in several path groups (core_rst_n has clk_1g registers and clk_reg recovery checks), so the
-# paths are sorted by slack and the worst is taken.
+# output, and the path's reconvergence credit. An output on a transmit port is counted from its forwarded
+# clock at the port. A port can reach endpoints in several path groups (core_rst_n has clk_1g registers
+# and clk_reg recovery checks), so the paths are sorted by slack and the worst is taken.
 proc write_port_figures {file_name} {
   global port_groups clock_windows
   set file [open $file_name w]
@@ -111,14 +125,15 @@ proc write_port_figures {file_name} {
           puts $file [format "%-18s %-10s %-8s %s" $port $figure $clock none]
           continue
         }
-        set slack [get_property [lindex $paths 0] slack]
+        set path_end [lindex $paths 0]
+        set slack [get_property $path_end slack]
         switch $figure {
           setup { set value [expr {$window - $slack}] }
           hold { set value [expr {-$slack}] }
           output_max { set value [expr {$window - $slack}] }
           output_min { set value $slack }
         }
-        puts $file [format "%-18s %-10s %-8s %.2f" $port $figure $clock $value]
+        puts $file [format "%-18s %-10s %-8s %.2f %.2f" $port $figure $clock $value [path_credit $path_end]]
       }
     }
   }
