@@ -387,3 +387,62 @@ The stamp-latency check in this run fails as in attempt 2,
 since its fix came later. Run at 1c5b39f on this attempt's two netlists (``make stamp-latency`` in a separate
 clone) it passes: all 40 runs end BENCH PASS, with 636 stamps of 16 cycles (``STAMP LATENCY PASS: 16 cycles in 636
 stamps``).
+
+Changes after attempt 3
+-----------------------
+
+Two changes to the flow went into attempt 4 (37cc042). The tree stage placed a clock feed's repeaters halfway along
+the straight line from the driver to its loads, before legalisation. For ``clksplit_2`` that point lay inside port
+1, and the legaliser moved the repeater 168 um from its driver. The repeaters are now placed once the driver and
+the split buffer stand on legal sites, on the straight line or on an L-shaped path clear of every macro. On attempt
+3's placed top, ``clksplit_1_feed_1`` and ``clksplit_2_feed_1`` land 0.5 and 0.2 um from their points, 98 and 84 um
+from their drivers, and at global route the input slew of ``clksplit_2_feed_1`` falls from 348.5 to 83.6 ps (SS,
+global-route estimate). The ECO also repairs hold at FF in func and shift once more after the slew session, on the
+first reroute's extracted wires, ahead of the last route (sessions ``eco_hold`` and ``eco_hold_shift``). On attempt
+3's slew-session database the func session found the clk_reg miss at -19.3 ps and mended it with 28 buffers. The
+pending rows of the top's slack and electrical items were removed (1c5799c). Attempt 4 is the first release run
+with the stamp-latency fix (1c5b39f).
+
+Attempt 4, at 1c5799c
+---------------------
+
+A fresh clone of 1c5799c ran ``make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record`` unattended from
+05:17 to the end of its own checks, with no file of the clone changed. Trials at low priority shared the machine.
+The partition finished at 07:46 and the top's GDS at 09:44.
+
+``egress_port`` ended **SIGNOFF PASS**, 28 checks, with the figures of attempt 3 (setup +2.6 ps at SS, hold +5.6 ps
+at FF). Its new hold sessions added no cell. ``banteng`` ended **SIGNOFF OPEN**, 28 checks passing, open: goals
+(die area 117,756 um2 against 95,000). Setup +32.8 ps at SS, hold +3.6 ps at FF (+0.6 ps in shift), shift setup
++3,815 ps, clock-pin slew 39.6 ps at TT, port skew 25.5 ps at SS, slew on every pin within the limit, IR drop
+0.371%. The top's slew session added 24 cells, and the FF hold session after it 24 more (clk_reg hold 1.8 to 6.0
+ps in the ECO's view). The ECO added 675 cells in all, and every route ended with 0 violations.
+
+.. list-table:: Own checks of attempt 4
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - PASS in func and shift at SS and FF
+   * - Clock skew
+     - FAIL at SS, clk_1g across levels 113.8 ps against 100 (top 477.3 to 591.1 ps, partitions 483.2 to
+       535.3); PASS at FF (94.7 ps)
+   * - Scan shift, four-state
+     - PASS (8 and 4 chains; 7 and 21 control outputs)
+   * - Stamp latency
+     - PASS, 16 cycles in 636 stamps
+   * - Stamp offset
+     - 15,940.5 to 15,963.9 ps at SS, 23.3 ps spread
+   * - Idle power ratio
+     - PASS, 10.4% at SS
+   * - IR sum
+     - PASS, 0.614%
+   * - Utilization
+     - ``egress_port`` PASS; ``banteng`` FAIL, 17.5%
+   * - Hold census
+     - partition 569, top 2,707 buffers
+   * - Hand-off read-back
+     - abstracts PASS; the model FAIL on 344 to 345 of 1,494 figures per corner (the comparison before 4ed3130)
+
+The skew across levels and the hand-off read-back are open, with their causes in signoff/pending. The pictures in
+doc/images are still those of attempt 3.

@@ -15,51 +15,46 @@ doc/images/egress_port_final.png shows the routed partition of the same run in t
 
 ## Release 1.1 run
 
-The release 1.1 run is the clean-checkout `make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record` of c3b1ad5
-recorded in runs/release-1.1.rst (attempt 3). It built both levels to GDS and ran both sign-off runs unattended.
+The release 1.1 run is the clean-checkout `make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record` of 1c5799c
+recorded in runs/release-1.1.rst (attempt 4). It built both levels to GDS and ran both sign-off runs and the
+project's own checks unattended.
 
 - `egress_port` is **signed off**: SIGNOFF PASS with 28 checks passing.
-- `banteng` is **not signed off**: SIGNOFF FAIL with 26 checks passing; failed: slack (hold -18.6 ps at FF on 9
-  clk_reg endpoints behind the tree's feed repeater `clksplit_2_feed_1`, and -17.9 ps at the `reg_irq` output, not
-  traced) and electrical (slew 0.3208 ns against 0.32 on that repeater's input); open: goals (die area). Its clock
-  items all pass (clock-pin slew 38.5 ps), and every data pin passes the slew limit.
-- The project's checks: scan shift (8 and 4 chains), the IR sum (0.614%) and the partition's utilization pass, and
-  the top's utilization (17.4%) fails with its outline. The other own checks of attempt 3 (flat timing, clock skew,
-  four-state, idle power, stamp offset, hold census, hand-off read-back) had not finished when this was written, so
-  attempt 2's results (runs/release-1.1.rst) are the latest for them.
-- The stamp-latency check's runs failed in the release on a simulator fault in its cell models, found after the run
-  had started and fixed at 1c5b39f. With the fix, `make stamp-latency` on this release's two netlists passes: all
-  40 runs, 636 stamps of 16 cycles.
+- `banteng` ends **SIGNOFF OPEN** with 28 checks passing; the only open item is the outline goal (die area 117,756
+  um2 against 95,000). Setup +32.8 ps at SS, hold +3.6 ps at FF, clock-pin slew 39.6 ps, every pin within the slew
+  limit.
+- The project's checks: flat timing, scan shift, four-state, stamp latency (636 stamps of 16 cycles), idle power
+  (10.4%), the IR sum (0.614%) and the partition's utilization pass. Clock skew across levels fails at SS (113.8 ps
+  against 100), the hand-off read-back fails, and the top's utilization (17.5%) fails with its outline.
 
-Release 1.1 attempt 2 (713a7cc) ended SIGNOFF OPEN at the top on clock-pin slew, slew on 13 pins and die area, with
+Release 1.1 attempt 3 (c3b1ad5) ended SIGNOFF FAIL at the top on hold at FF and one slew pin, and attempt 2 (713a7cc) ended SIGNOFF OPEN at the top on clock-pin slew, slew on 13 pins and die area, with
 every slack item passing. Release 1.0 (runs/release-1.0.rst) signed off the partition; its top ended SIGNOFF FAIL on
 hold (-15.6 ps at FF), clock-pin slew, port skew, slew and die area.
 
 ## Targets and measured results
 
-"Release 1.1" is attempt 3 above where a row says so, and attempt 2 otherwise, since attempt 3's own checks had not
-finished when this was written; the other runs are named in runs/runs.rst. Each figure's record is in runs/.
+"Release 1.1" is the attempt that a row names, and attempt 2 where a row names none; the other runs are named in runs/runs.rst. Each figure's record is in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.8 Gb/s (sign-off's bench_block_gbps) | release 1.1 (bench) |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); gate-level, 636 stamps of 16 cycles in 40 runs on release 1.1 attempt 3's netlists at 1c5b39f (the release's own run of the check failed, see Open) | release 1.1 |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); gate-level, 636 stamps of 16 cycles in 40 runs | release 1.1 attempt 4 |
 | Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.951 to 15.965 ns at SS, 15.963 to 15.976 at TT, 15.968 to 15.980 at FF, 14.0 ps across ports at most | stamp-offset, release 1.1 |
 | Top-level testbench | passes | 12 of 12 runs pass | release 1.1 (bench) |
 | Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | release 1.1 |
 | Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,508 (11,541 flops) at synthesis | release 1.1 |
 | Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | release 1.1 |
 | Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks | release 1.1 (attempts 2 and 3) |
-| Top whole sign-off run | SIGNOFF PASS | FAIL, 26 checks pass; failed: slack (hold at FF), electrical (1 pin); open: goals | release 1.1 attempt 3 |
+| Top whole sign-off run | SIGNOFF PASS | OPEN, 28 checks pass; open: goals (die area) | release 1.1 attempt 4 |
 | Partition setup and hold, routed and extracted | 0 ps | PASS (setup +2.6 ps SS, hold +5.1 ps FF) | release 1.1 attempt 3 |
-| Top setup and hold, routed and extracted | 0 ps | setup PASS (+1.5 ps SS, shift +3,857 ps); hold FAIL at FF, -18.6 ps on 9 clk_reg endpoints and -17.9 ps at `reg_irq` (attempt 2: every item passed, hold +0.5 ps) | release 1.1 attempt 3 |
+| Top setup and hold, routed and extracted | 0 ps | PASS (setup +32.8 ps SS, hold +3.6 ps FF, shift hold +0.6 ps FF) | release 1.1 attempt 4 |
 | IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.243%, 0.371%, 0.614% (PASS) | release 1.1 |
 | Power, workload at TT | | partition 25.18 mW; 123.1 mW in the top's power check | release 1.1 |
 | Hold buffers, partition | | 569 (141 SS, 428 FF); 1,873 in release 1.0 | hold census, release 1.1 |
 | Hold buffers, top | | 2,202 (815 SS, 1,204 FF, 90 shift FF in repair; 60 FF and 33 shift FF in the ECO); 5,073 in release 1.0 | hold census, release 1.1 |
 | Skew between clk_1g and a divided clock at crossings | at most 80 ps | PASS, 20.8 ps at most at SS and 16.0 ps at FF | clock-skew, release 1.1 |
 | Divided-clock insertion (flat) | 700 ps | 481.3 to 532.3 ps at SS | clock-skew, release 1.1 |
-| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | PASS: 566.3 ps and 90.0 ps at SS (top registers 476.3 to 566.3, partitions 492.9 to 537.6), 72.3 ps across levels at FF | clock-skew, release 1.1 |
+| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | FAIL at SS: 591.1 ps and 113.8 ps (top registers 477.3 to 591.1, partitions 483.2 to 535.3); 94.7 ps at FF | clock-skew, release 1.1 attempt 4 |
 | Flat timing across the hierarchy | 0 ps | PASS in func and shift at SS and FF (clk_1g setup +12.5 ps at SS, hold +0.5 ps at FF) | flat-timing, release 1.1 |
 | Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 17.3%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
 | Hold ECO on the routed database | routes clean | 0 violations at both levels after both reroutes (partition 38 cells, top 591) | release 1.1 attempt 3 |
@@ -67,7 +62,7 @@ finished when this was written; the other runs are named in runs/runs.rst. Each 
 | Partition utilization | 58% within 3 points | 60.7% routed (PASS) | utilization, release 1.1 |
 | Idle over full-load standard-cell power | at most 15% | PASS: 10.3% at SS (12.27 over 118.58 mW), 8.2% at TT, 8.1% at FF | idle-power-ratio, release 1.1 |
 | Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains shift; four-state passes at both levels | scan-shift, four-state, release 1.1 |
-| Hand-off views read back and timed like flat | | FAIL: both abstracts read back and match; the top's Liberty model lies outside the tolerance on 1,049 of 1,494 port figures at SS (worst setup core_rst_n -65.8 ps, output tx1_tdata[28] +46.5 ps) | handoff-check, release 1.1 |
+| Hand-off views read back and timed like flat | | FAIL: both abstracts read back and match; the top's Liberty model lies outside the tolerance on 344 to 345 of 1,494 port figures per corner (see Open) | handoff-check, release 1.1 attempt 4 |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. The largest parts of the partition are the
 AES core with twenty table S-boxes built for depth (about 14,000 cells), the GHASH multiplier (about 11,000), the
@@ -84,21 +79,21 @@ Closed in release 1.1 against release 1.0:
   again (runs/eco-slew-trials.rst).
 - Flat timing passed in both modes at SS and FF, and flat clk_1g insertion (566.3 ps) and skew across levels (90.0
   ps) passed in attempt 2 (661.9 and 116.9 ps in release 1.0).
+- The top's whole sign-off passes every item but the outline goal, and the stamp-latency check passes at gate level
+  (attempt 4). Clock feed repeaters now stand on legal sites near their points, and the ECO repairs hold at FF once
+  more after its slew session.
 - The partition's utilization passes (61.1% at sign-off), with 569 hold buffers in attempt 2 (1,873 in release
   1.0). Top hold buffers fell from 5,073 to 2,202 in attempt 2.
 
 Open, each with its figure and cause in signoff/pending:
 
-- Top hold at FF, -18.6 ps on 9 clk_reg endpoints, and top slew 0.3208 ns on one pin: the clk_reg feed repeater
-  `clksplit_2_feed_1` takes its input over 50.4 fF at 0.32 ns of slew and delays the bridge's clock by 138 ps. The
-  ECO's hold sessions ran before the second reroute. Output hold at `reg_irq` (-17.9 ps) was not traced.
-- Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route.
-- The stamp-latency check failed in the release on its cell models; it passes on the same netlists since 1c5b39f,
-  which no release run has used yet.
-- The hand-off read-back: the top's Liberty model against flat timing. Once the model carried its derates (0d05f9d),
-  341 of 1,494 figures at SS remained outside the tolerance on attempt 2's databases, most of them the forwarded
-  clock's reconvergence credit on the transmit outputs (42.8 ps), which a Liberty model cannot express.
-- The top's utilization (17.3%), which follows the outline.
+- Clock skew across levels: 113.8 ps at SS against 100 in attempt 4. The top's tree is balanced on placement
+  estimates, which miss single leaves by up to 68 ps once routed (runs/clock-skew-levels.rst).
+- The hand-off read-back: the top's Liberty model against flat timing. Since 4ed3130 it compares both sides without
+  the forwarded clock's reconvergence credit and the model carries its port wires; the misses left lie in the
+  partition's views.
+- Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route, and the top's
+  utilization (17.5%), which follows it.
 
 ## Using the repository
 
