@@ -86,7 +86,7 @@ check-floorplan-fails: $(BUILD_ROOT)/egress_port/placed.odb
 cts-%: $(BUILD_ROOT)/%/cts.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/cts_tree.odb $(BUILD_ROOT)/%/cts.odb
 
-$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/cts_balance.tcl)
+$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/cts_balance.tcl flow/$$*/balance_procs.tcl)
 	$(call flow_env,$*) $(OPENROAD) -log $(@D)/cts_tree.log flow/lib/cts.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/cts_tree.log; exit 1)
 
@@ -167,8 +167,13 @@ eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STE
 # Hold is repaired again at FF in both modes after the first reroute, on its extracted wires: in release 1.1
 # attempt 3 the last hold session ran before it, and the top missed hold by 18.6 ps at FF behind a clock feed
 # net that the reroute had left slower. The last route then takes the new cells.
-$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/eco.tcl
-	$(call eco_step,$*,routed,eco_slow,func,SS,design hold)
+# The top's clock skew is trimmed first, on its extracted wires (flow/banteng/clock_trim.tcl).
+eco_first = $(if $(wildcard flow/$(1)/clock_trim.tcl),eco_clock,routed)
+
+$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/eco.tcl \
+		$$(wildcard flow/$$*/clock_trim.tcl flow/$$*/balance_procs.tcl)
+	$(if $(wildcard flow/$*/clock_trim.tcl),$(call eco_step,$*,routed,eco_clock,func,SS,clock))
+	$(call eco_step,$*,$(call eco_first,$*),eco_slow,func,SS,design hold)
 	$(call eco_step,$*,eco_slow,eco_fast,func,FF,design hold)
 	$(call eco_step,$*,eco_fast,eco_shift,shift,FF,hold)
 	$(call eco_step,$*,eco_shift,eco_shift_slow,shift,SS,hold)

@@ -18,6 +18,11 @@ set stages {
   eco {} final {}
 }
 
+# the top's clock trim runs ahead of the ECO's repair sessions
+if {[file exists $::env(FLOW_DIR)/$level/clock_trim.tcl]} {
+  set stages [linsert $stages [expr {[lsearch -exact $stages routed] + 2}] eco_clock {func SS}]
+}
+
 # Hold repair names its cells holdN in every session, the ECO's included. A name is counted at the first
 # stage database that holds it, and each database is read into a database of its own.
 set first_stage {}

@@ -239,6 +239,7 @@ foreach step $::env(STEPS) {
     hold { repair_timing -hold -hold_margin 5 }
     split { split_slow_nets 5 }
     setup { repair_timing -setup -setup_margin 25 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
+    clock { source $::env(FLOW_DIR)/$level/clock_trim.tcl }
   }
 }
 
