@@ -550,7 +550,8 @@ them back (runs/handoff.rst).
      - ``egress_port.spef``
      - ``banteng.spef``, the top's own nets
    * - Liberty
-     - ``egress_port.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - ``egress_port.SS.lib``, ``.TT.lib``, ``.FF.lib``, and ``egress_port.SS.min.lib``, ``.TT.min.lib``,
+       ``.FF.min.lib`` for minimum analysis
      - ``banteng.SS.lib``, ``.TT.lib``, ``.FF.lib``, and ``banteng.SS.min.lib``, ``.TT.min.lib``, ``.FF.min.lib``
        for minimum analysis
    * - SDC
@@ -568,9 +569,13 @@ with each forwarded clock related to ``clk_1g``. The partition's models of relea
 (Open items), and the top's models contain them, so the read-back check finds the top's models faster than flat
 timing. Since 96838ba the flow writes the partition's models from their extracted parasitics, adds the derates to
 every input's setup and hold value, and limits every input pin to 100 ps of slew, which the integrating level must
-meet (runs/boundary-and-clock-trials.rst). The top's clock-to-output tables are timed again with each port's wire,
-which ``write_timing_model`` leaves out, and the ``.min.lib`` models hold each output's earliest arrival, since the
-writer gives only the latest (runs/handoff.rst). Timing of the association,
+meet (runs/boundary-and-clock-trials.rst). At both levels the clock-to-output tables, ``tx_clk`` among them, are
+timed again with the wire from the driving cell to the pin, which ``write_timing_model`` leaves out, and the
+``.min.lib`` models hold each output's earliest arrival, since the writer gives only the latest. A reader loads
+them for minimum analysis (``read_liberty -min``), as the top's model writer does with the partition's. Every
+setup and hold value of the partition's models is a table over the input pin's slew from 5 to 100 ps, timed in
+the partition with that slew at the pin, since the writer's values hold for an ideal slope (runs/handoff.rst).
+Timing of the association,
 packet-number and bank macros rests on a typical-only model derated by 10%, so figures that depend on them are
 estimates. The measured stamp latency, the idle power ratio and the sign-off status are reported in the README.
 

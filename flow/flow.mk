@@ -57,7 +57,8 @@ $(BUILD_ROOT)/egress_port/egress_port.lef: $(PARTITION_DB) flow/lib/abstract.tcl
 		|| (grep -E 'ERROR|FLW' $(@D)/abstract.log; exit 1)
 
 # one corner a session, since with several loaded every view takes the slow clock-to-output
-$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(PARTITION_DB) constraints/egress_port.view.sdc flow/lib/timing_view.tcl flow/lib/view_derate.tcl flow/lib/forwarded_clock.tcl
+$(BUILD_ROOT)/egress_port/egress_port.%.lib: $(PARTITION_DB) constraints/egress_port.view.sdc flow/lib/timing_view.tcl flow/lib/view_derate.tcl flow/lib/forwarded_clock.tcl \
+		flow/lib/output_arcs.tcl flow/lib/input_slew_checks.tcl
 	$(call flow_env,egress_port) SOURCE_DB=$< CORNER=$* $(OPENROAD) -log $(@D)/timing_view.$*.log flow/lib/timing_view.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/timing_view.$*.log; exit 1)
 
@@ -140,9 +141,9 @@ $(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $$(BLOCK_GDS_$$*)
 # hand-off views of a finished level: GDS, LEF, netlist, SPEF, Liberty by corner (one corner a session), SDC by mode
 HANDOFF_ROOT = $(BUILD_ROOT)/handoff
 HANDOFF_VIEWS_egress_port = $(PARTITION_VIEWS)
-handoff-%: $(BUILD_ROOT)/%/final.gds flow/lib/handoff.tcl $$(HANDOFF_VIEWS_$$*)
+handoff-%: $(BUILD_ROOT)/%/final.gds flow/lib/handoff.tcl flow/lib/output_arcs.tcl $$(HANDOFF_VIEWS_$$*)
 	mkdir -p $(HANDOFF_ROOT)/$*
-	$(if $(HANDOFF_VIEWS_$*),cp $(HANDOFF_VIEWS_$*) $(HANDOFF_ROOT)/$*/)
+	$(if $(HANDOFF_VIEWS_$*),cp $(HANDOFF_VIEWS_$*) $(HANDOFF_VIEWS_$*:.lib=.min.lib) $(HANDOFF_ROOT)/$*/)
 	cp $(BUILD_ROOT)/$*/final.gds $(HANDOFF_ROOT)/$*/$*.gds
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_ROOT)/$*/
 	for corner in SS TT FF; do \

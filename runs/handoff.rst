@@ -340,3 +340,107 @@ MISS``, ``tx2_tvalid output_max 388.9 467.7 41.4 -78.9 14.0 MISS KINDER`` and th
 with the minimum library missing, or with flat figures in the old format without credits, also fails. The views
 were written at 2 threads by ``flow/lib/handoff.tcl`` alone, on copies of attempt 2's ``final.odb`` and partition
 views, and neither ``make handoff-final`` nor the shift mode was run.
+
+Release 1.1 attempt 4: partition views
+--------------------------------------
+
+Every miss that the read-back left came from the partition's views, which ``write_timing_model`` writes with
+latest-only output arcs, without the load on the wire from the driving cell to the pin, and with setup and hold
+values for an ideal input slope. flow/lib/timing_view.tcl now gives the partition's views the two changes of the
+top's writer and slew-dependent checks:
+
+* Every clock-to-output arc is timed again at each load of its table with the partition's own pin wire, ``tx_clk``
+  among them. ``tx_clk`` has no generated clock on the partition's port, so it is timed from both edges of
+  ``clk_1g``. The procedures moved from flow/lib/handoff.tcl into flow/lib/output_arcs.tcl, which both writers
+  source. With no load on the pin every arc agrees with the writer's within 0.01 ps at SS, TT and FF.
+* The same session writes ``egress_port.<corner>.min.lib`` with the earliest arrivals and slews of every output.
+  flow/lib/handoff.tcl reads it with ``read_liberty -min`` before the top's database, and a missing minimum view
+  stops the top's session.
+* Every setup and hold value is a table over the constrained pin's slew at 5, 10, 20, 40, 70 and 100 ps
+  (flow/lib/input_slew_checks.tcl). Each point adds to the derated value the slack that the pin loses in the
+  partition with that slew at its port, timed with the constraints' derates. At SS the values move by up to
+  38.8 ps.
+
+On release 1.1 attempt 4's databases the views at SS gave ``tx_clk`` 223.3 ps at 23 fF against the writer's 215.6
+ps, with 106.2 ps of slew against 34.7 ps. In the top's session the forwarded clock now reaches
+``port_buffer_tx1_clk/A`` at 354.6 ps on the early side at SS, against 356.9 ps in flat timing, with 87.0 ps of
+slew against 77.9 ps.
+
+.. list-table:: Port figures outside the tolerance on attempt 4's databases, with the release views and with the new views
+   :header-rows: 1
+
+   * - Ports and figure
+     - SS
+     - TT
+     - FF
+   * - Transmit outputs: latest clock-to-output
+     - 0, 0
+     - 138, 0
+     - 0, 0
+   * - Transmit outputs: earliest clock-to-output
+     - 296, 0
+     - 296, 0
+     - 296, 0
+   * - Transmit ``tready``: setup and hold
+     - 8, 0
+     - 8, 0
+     - 8, 0
+   * - ``scan_out``: latest and earliest clock-to-output
+     - 1, 0
+     - 7, 0
+     - 9, 0
+   * - ``scan_in``: setup and hold
+     - 27, 0
+     - 18, 0
+     - 10, 0
+   * - All, of 1,494
+     - 332, 0
+     - 467, 0
+     - 323, 0
+   * - Model kinder than flat with its credit
+     - 196, 0
+     - 166, 0
+     - 56, 0
+
+``make handoff-check`` passes at every corner. The largest differences left are on the transmit port:
+
+.. list-table:: Worst difference of each figure with the new views (ps, tolerance in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup
+     - 2.7 (10.0)
+     - 3.2 (10.0)
+     - 3.4 (10.0)
+   * - Hold
+     - -9.6 (10.0)
+     - -8.2 (10.0)
+     - -7.0 (10.0)
+   * - Latest clock-to-output
+     - -8.9 (10.0)
+     - -7.8 (10.0)
+     - -6.7 (10.0)
+   * - Earliest clock-to-output
+     - 13.1 (26.2)
+     - 11.3 (20.0)
+     - 10.5 (16.3)
+
+The transmit differences lie on the late side of the partition's ``clk_250`` path. The view is written with
+``test_mode`` high, so the divider's mux passes ``clk_1g``, while in flat timing ``clk_250`` comes from
+``u_divider.clock_count[1]`` through an inverter into the mux. At SS ``tx1_tdata[28]`` leaves ``u_port1`` 526.0
+ps after its ``clk_1g`` pin in flat timing and 517.2 ps in the view, while the forwarded clock's early side agrees
+within 0.1 ps at ``tx1_clk``. The ``tready`` hold values take their capture clock from the same path.
+
+``make handoff-check-fails`` still rejects its three broken inputs: ``fab_tready output_max 805.4 732.2 0.0 73.2
+22.0 MISS``, ``tx2_tvalid output_max 367.5 462.3 39.9 -94.8 13.9 MISS KINDER`` and the renamed ``reg_irq``. The
+release views, with the top's writer as it was, give the 332, 467 and 323 misses above. The top's writer was checked
+with the release views and a copy of each as its own minimum view: its libraries match those of the code before
+the move, except for the order of the two setup groups of ``core_rst_n``, which hold the same values.
+
+The views were written at 1 thread per corner from copies of attempt 4's partition ``final.odb``, and the top's
+models at 1 or 2 threads from its ``final.odb``. The partition's view at SS written with its extraction and with
+the extraction's earlier SPEF is the same to the byte. Neither ``make handoff-final``, the views of a placed
+partition (estimated parasitics), the top's place-and-route flow with the new views, nor sign-off was run.

@@ -34,8 +34,10 @@ if {$routed} {
   set spef_file $build_dir/timing_view.$corner.spef
   write_spef $spef_file
   read_spef $spef_file
+  set parasitics [list read_spef $spef_file]
 } else {
   estimate_parasitics -placement
+  set parasitics [list estimate_parasitics -placement]
 }
 set lib_file $build_dir/$level.$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file
@@ -63,17 +65,25 @@ foreach {pin_name clock_name} $forwarded_clocks {
   combine_forwarded_clock_arcs $lib_file $pin_name $clock_name
 }
 
+# The top delivers 15 to 70 ps of slew to the partition's inputs, and the writer's setup and hold values hold
+# for an ideal slope (scan_in moved by up to 24.9 ps at SS). Each value therefore becomes a table over the pin's
+# slew, timed here with the constraints' derates before the derate step below takes them off.
+source $::env(FLOW_DIR)/lib/view_derate.tcl
+source $::env(FLOW_DIR)/lib/input_slew_checks.tcl
+set max_input_transition 100
+set check_slews [list 5 10 20 40 70 $max_input_transition]
+set slew_shifts [input_slew_shifts $lib_file $check_slews]
+
 # write_timing_model leaves set_timing_derate out of the setup and hold values, and a reader cannot apply it
 # again, since each value mixes a data delay and a clock delay. Each input pin's checks take the derates here:
 # its worst setup and hold slack are found with the constraints' derates and with none, and the difference is
 # added to the pin's setup or hold values, so that the top times the pin no kinder than flat timing does.
-source $::env(FLOW_DIR)/lib/view_derate.tcl
 apply_view_derates $lib_file
+write_input_slew_checks $lib_file $check_slews $slew_shifts
 
-# The checks hold for a steep input slope, and a long top-level wire into a pin made the partition's first cell
-# 879 ps slow in flat timing (scan_in[19] into port 2). Every input pin therefore takes a slew limit, which the
-# top's repair meets with buffers.
-set max_input_transition 100
+# A long top-level wire into a pin made the partition's first cell 879 ps slow in flat timing (scan_in[19] into
+# port 2). Every input pin therefore takes the last slew of its check tables as its limit, which the top's
+# repair meets with buffers.
 set handle [open $lib_file r]
 set text [read $handle]
 close $handle
@@ -85,3 +95,8 @@ set handle [open $lib_file w]
 puts -nonewline $handle $text
 close $handle
 utl::info FLW 107 "$lib_file: $count input pins limited to $max_input_transition ps of slew"
+
+# Outputs are timed again with the partition's own pin wires at every load of their tables, as for the top's
+# model, and the earliest arrivals go into a minimum view beside this one. The derates come off here.
+source $::env(FLOW_DIR)/lib/output_arcs.tcl
+write_output_arcs $lib_file $build_dir/$level.$corner.min.lib $parasitics
