@@ -75,9 +75,57 @@ The latest register, ``u_header_builder.ing_data[39]``, is clocked at 591.4 ps t
 (53.3 fF, 68.8 ps slew) and a balancing pad that takes 76.5 ps with its input wire. The earliest,
 ``u_assoc_lookup.result_rows[364]``, is at 468.4 ps.
 
-Next step
----------
+Trim on the routed top
+----------------------
 
-Balance the top's registers once more after global route, on global-route parasitics, since those follow the
-routed spread: pads ahead of early leaves, and late parent nets split or given a nearer driver, judged at global
-route before detailed routing. Flat clock skew at SS and FF is the judge. This is not yet done.
+A second balance on global-route parasitics, before detailed routing, was tried first (trial t22). It left the
+top's registers at 509 to 616 ps in one run and 510 to 576 ps in another at global route, and a pad can only
+delay a leaf, while the late leaves above lie 80 ps behind their own branch. It was not carried on.
+
+The top's ECO now opens with a session of its own, ``eco_clock`` (func, SS), in flow/banteng/clock_trim.tcl. It
+times the routed top on its extracted wires, the same extraction as sign-off's, and takes the window that the
+partitions' registers leave: each partition's clock pin arrival plus the view's mean register latency, 20 ps
+either side, and 88 ps of spread. A delay buffer goes from the path of a branch whose registers are late, when
+every register below it stays in the window without it. A leaf buffer that is still late is hung on a net of its
+own branch with a load within 30 um that arrives earlier, choosing the move that centres its registers in the
+window. A buffer left without loads goes too. The repair sessions and both reroutes follow as before.
+
+Trial t23 ran the ECO chain and the finish at 8 threads on attempt 4's routed top, with attempt 4's partition.
+The session removed ``delaybuf_13_clk_1g`` (24.7 ps, ahead of the header and staging branches), moved
+``clkbuf_leaf_3`` to ``_12_clk_lookup`` from ``clknet_4_2__leaf_clk_lookup`` to ``clknet_3_1_0_clk_lookup`` (six) and
+``clknet_4_0__leaf_clk_lookup`` (four), and removed ``clkbuf_4_2__f_clk_lookup``. Flat timing of its final netlist
+with its own extraction and attempt 4's partition netlist and parasitics gave:
+
+.. list-table:: clk_1g register latency by level, flat (ps)
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Top registers
+     - Partition registers
+     - Skew across levels
+   * - attempt 4
+     - SS
+     - 477.3 to 591.1
+     - 483.2 to 538.0
+     - 113.8
+   * - trial t23
+     - SS
+     - 465.9 to 561.2
+     - 485.1 to 536.0
+     - 95.2
+   * - attempt 4
+     - FF
+     - 294.5 to 389.2
+     - 
+     - 94.7
+   * - trial t23
+     - FF
+     - 288.4 to 348.9
+     - 303.2 to 340.3
+     - 60.5
+
+The same sessions reproduced attempt 4's 113.8 ps from its final database, so the method matches the release's
+own check. Flat timing passes in func at SS and FF on t23. The earliest register is now
+``u_assoc_lookup.result_rows[170]`` behind a moved leaf, which came 11 ps earlier than the session's estimate, so
+the margin at SS is 4.8 ps. Sign-off of t23's top was not run.

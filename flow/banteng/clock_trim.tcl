@@ -165,9 +165,23 @@ proc trim_clock_skew {clock_name spread} {
   foreach leaf [dict keys $leaves] {
     dict set inputs $leaf [balance_rise_arrival [get_pins $leaf/A]]
   }
-  # remove_buffers with no names strips every buffer in the design, the clock tree too
-  if {[dict size $removed] > 0} {
-    remove_buffers {*}[dict keys $removed]
+  # The buffers are taken out by hand: remove_buffers on two buffers of one chain stopped the incremental global
+  # route (GRT-0703, no segment at a merged net's new pin).
+  dict for {name delay} $removed {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
   }
 
   # late leaves, latest first, move to the load of their branch within 30 um that centres them in the window
@@ -258,4 +272,4 @@ proc trim_clock_skew {clock_name spread} {
     $clock_name $moved [dict size $removed] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside]
 }
 
-trim_clock_skew clk_1g 88
+trim_clock_skew clk_1g 80
