@@ -20,6 +20,31 @@ proc trim_driver {net} {
   return ""
 }
 
+# the tree's buffers and its inverter pairs
+proc trim_repeater {master} {
+  return [expr {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]}]
+}
+
+# the clock gate or port at the root of a pin's branch, and the number of inverters on the way, so that a leaf
+# only ever moves to a net of the same polarity
+proc trim_branch {iterm} {
+  set inverters 0
+  while 1 {
+    set inst [trim_driver [$iterm getNet]]
+    if {$inst eq ""} {
+      return [list [[lindex [[$iterm getNet] getBTerms] 0] getName] [expr {$inverters % 2}]]
+    }
+    set master [[$inst getMaster] getName]
+    if {![trim_repeater $master]} {
+      return [list [$inst getName] [expr {$inverters % 2}]]
+    }
+    if {![string match BUF* $master]} {
+      incr inverters
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
 # delay buffers on the clock path of a pin, through buffers and clock gates, up to the port
 proc trim_delay_buffers {iterm} {
   set names {}
@@ -32,7 +57,7 @@ proc trim_delay_buffers {iterm} {
     if {[string match delaybuf* [$inst getName]]} {
       lappend names [$inst getName]
     }
-    if {[string match BUF* $master]} {
+    if {[trim_repeater $master]} {
       set iterm [$inst findITerm A]
     } elseif {[string match ICG* $master]} {
       set iterm [$inst findITerm CLK]
@@ -93,7 +118,7 @@ proc trim_clock_skew {clock_name spread} {
     set name [$sink getName]
     dict set arrival $name [balance_rise_arrival $pin]
     set leaf [trim_driver [$sink getNet]]
-    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+    if {$leaf ne "" && [trim_repeater [[$leaf getMaster] getName]]} {
       dict lappend leaves [$leaf getName] $name
     }
   }
@@ -140,19 +165,18 @@ proc trim_clock_skew {clock_name spread} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [trim_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {$driver eq "" || ![trim_repeater [[$driver getMaster] getName]]} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getInst] isDoNotTouch]} {
+      if {![trim_repeater [[[$iterm getInst] getMaster] getName]] || [[$iterm getInst] isDoNotTouch]} {
         set loads {}
         break
       }
       lappend loads $iterm
     }
     if {[llength $loads] == 0} continue
-    set branch [lindex [balance_branch_of [lindex $loads 0]] 0]
-    dict set branches [$net getName] $branch
+    dict set branches [$net getName] [trim_branch [lindex $loads 0]]
     foreach iterm $loads {
       set load_pin [get_pins [$iterm getName]]
       set shifted [expr {[balance_rise_arrival $load_pin] - [trim_shift $iterm $removed]}]
@@ -200,7 +224,11 @@ proc trim_clock_skew {clock_name spread} {
     set inst [$block findInst $leaf]
     set input [$inst findITerm A]
     set old [[$input getNet] getName]
-    if {![dict exists $branches $old]} continue
+    if {![dict exists $branches $old]} {
+      utl::warn FLW 197 [format "%s (%s): late by %.1f ps, its input net also drives other cells" $leaf $old \
+        [expr {$latest - $high}]]
+      continue
+    }
     set branch [dict get $branches $old]
     lassign [trim_location $input] x y
     set input_arrival [expr {[dict get $inputs $leaf] - [trim_shift $input $removed]}]
@@ -247,7 +275,7 @@ proc trim_clock_skew {clock_name spread} {
       set iterms [$net getITerms]
       if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
         set inst [[lindex $iterms 0] getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[trim_repeater [[$inst getMaster] getName]]} {
           lappend idle [list $inst $net]
         }
       }
