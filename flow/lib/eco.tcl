@@ -132,6 +132,7 @@ proc split_slow_nets {margin} {
   report_check_types -max_slew -violators > $report
   set file [open $report]
   set nets {}
+  set slow_pins {}
   set pins 0
   foreach line [split [read $file] \n] {
     if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
@@ -141,7 +142,9 @@ proc split_slow_nets {margin} {
                 && [[[$iterm getInst] getMaster] getName] in $hardened_blocks} {
         continue
       } else {
-        dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+        set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
+        dict set nets $net_name 1
+        dict lappend slow_pins $net_name $name
       }
       incr pins
     } elseif {$line ne "" && ![regexp {^(max slew|Pin +Limit +Slew +Slack|-+)$} $line]} {
@@ -178,8 +181,30 @@ proc split_slow_nets {margin} {
   set count 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
+    # A slow load of a clock net gets a clock buffer halfway along its wire. At the top, built with the partition
+    # views of 91249ee, the memories' clock feed clksplit_2_net was routed 377 um, 101 um of it on M3, and ended
+    # at 0.77 ns of slew after the first reroute.
     if {[$net getSigType] eq "CLOCK"} {
-      utl::warn FLW 173 "$name is a clock net and keeps its slow pin"
+      set driver_pin NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_pin $iterm
+        }
+      }
+      if {$driver_pin eq "NULL"} {
+        utl::warn FLW 198 "$name is a clock net without a driving cell and keeps its slow pin"
+        continue
+      }
+      lassign [$driver_pin getAvgXY] found x y
+      set units [$block getDbUnitsPerMicron]
+      foreach pin_name [dict get $slow_pins $name] {
+        lassign [[$block findITerm $pin_name] getAvgXY] found load_x load_y
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+          -location [list [expr {($x + $load_x) / 2.0 / $units}] [expr {($y + $load_y) / 2.0 / $units}]] \
+          -buffer_name eco_clock_split_$count -net_name eco_clock_split_net_$count
+        utl::info FLW 173 "$pin_name on the clock net $name gets a buffer halfway from its driver"
+        incr count
+      }
       continue
     }
     set driver NULL
