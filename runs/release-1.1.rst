@@ -446,3 +446,26 @@ ps in the ECO's view). The ECO added 675 cells in all, and every route ended wit
 
 The skew across levels and the hand-off read-back are open, with their causes in signoff/pending. The pictures in
 doc/images are still those of attempt 3.
+
+Changes after attempt 4
+-----------------------
+
+Three changes follow attempt 4, each tried on its databases before a release run.
+
+The top's ECO opens with a clock trim on the routed wires (461c608, c155958, 40ff8d7; runs/clock-skew-levels.rst).
+On attempt 4's routed top (trial t23) flat clock skew across levels fell from 113.8 to 95.2 ps at SS and from 94.7
+to 60.5 ps at FF, and flat timing passed in both modes at SS and FF.
+
+The partition's views carry their pin wires, a minimum view and checks by input slew (91249ee; runs/handoff.rst).
+On attempt 4's databases the hand-off read-back went from 332, 467 and 323 misses at SS, TT and FF to none.
+
+Rehearsal t24 built the top again from its floorplan with the new views and the trim of c155958, on attempt 4's
+partition, and ran its sign-off. Flat clock skew across levels was 95.7 ps at SS and flat timing passed in func at
+SS. Sign-off found two faults that attempt 4 did not have, both on the memories' clock feed ``clksplit_2_net``,
+which the first route had taken 377 um, 101 um of it on M3. Slew was 0.7698 ns at ``wire6860/A`` and 0.6788 ns at
+``clkbuf_memory_3/A`` against 0.32, and hold at FF missed by 5.7 ps on 7 clk_reg endpoints behind it
+(``command_wdata[22]`` to ``key_wdata[54]``, 271 ps through ``wire6860`` at FF). The ECO's slew session had left the
+net alone because it carries a clock. It now puts a clock buffer halfway to each slow load of a clock net
+(c0cf3cb). The trim in t24 also left 18 lookup registers 8.7 ps outside its window, since their leaves hung on a
+net driven by an inverter of the tree. It now passes inverter pairs and keeps a moved leaf's polarity (40ff8d7).
+

@@ -598,3 +598,58 @@ Runs
      - 0 (route)
      - die 117,756
      - release-1.1.rst
+   * - release 1.1 attempt 4, partition
+     - 1c5799c
+     - egress_port
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +2.6 (SS)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 (route)
+     - die 21,141
+     - release-1.1.rst
+   * - release 1.1 attempt 4, top
+     - 1c5799c
+     - banteng
+     - sign-off (SIGNOFF OPEN: goals)
+     - +32.8 (SS)
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - release-1.1.rst
+   * - top clock trim trial t23, attempt 4's routed top
+     - 461c608
+     - banteng
+     - final, ECO chain and finish; flat timing and clock skew with own extraction
+     - +13.1 (SS, flat)
+     - 0
+     - +21.3 (FF, flat)
+     - 0
+     - 
+     - die 117,756
+     - clock-skew-levels.rst
+   * - hand-off read-back, new partition views on attempt 4's databases
+     - 91249ee
+     - both
+     - views, top model and read-back (make handoff-check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst
+   * - top rehearsal t24, new partition views and clock trim
+     - 91249ee with the trim of c155958
+     - banteng
+     - sign-off (SIGNOFF FAIL: slack, electrical; levels and record, since the partition had no run of its own here; open goals)
+     - 
+     - 
+     - -5.7 (FF)
+     - 
+     - 0 (route)
+     - die 117,756
+     - release-1.1.rst

@@ -88,10 +88,12 @@ Closed in release 1.1 against release 1.0:
 Open, each with its figure and cause in signoff/pending:
 
 - Clock skew across levels: 113.8 ps at SS against 100 in attempt 4. The top's tree is balanced on placement
-  estimates, which miss single leaves by up to 68 ps once routed (runs/clock-skew-levels.rst).
-- The hand-off read-back: the top's Liberty model against flat timing. Since 4ed3130 it compares both sides without
-  the forwarded clock's reconvergence credit and the model carries its port wires; the misses left lie in the
-  partition's views.
+  estimates, which miss single leaves by up to 68 ps once routed (runs/clock-skew-levels.rst). Since 461c608 the
+  top's ECO trims the skew on its routed wires first. On attempt 4's routed top this gave 95.2 ps at SS and
+  60.5 ps at FF (trial t23), but no release run has used it yet.
+- The hand-off read-back: the top's Liberty model against flat timing. Since 91249ee the partition's views carry
+  their pin wires, a minimum view and checks by input slew. On attempt 4's databases the read-back then found 0
+  misses at every corner, but no release run has used the new views yet.
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route, and the top's
   utilization (17.5%), which follows it.
 
