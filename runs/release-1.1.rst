@@ -469,3 +469,11 @@ net alone because it carries a clock. It now puts a clock buffer halfway to each
 (c0cf3cb). The trim in t24 also left 18 lookup registers 8.7 ps outside its window, since their leaves hung on a
 net driven by an inverter of the tree. It now passes inverter pairs and keeps a moved leaf's polarity (40ff8d7).
 
+
+Trial t24dbg took t24's routed top through the ECO again with both fixes (40ff8d7, c0cf3cb). The trim removed
+``delaybuf_14_clk_1g`` (35.2 ps) and moved the two lookup leaves to ``clknet_4_0__leaf_clk_lookup``. The slew
+session put three clock buffers on ``clksplit_2_net``, and the FF hold session after it added 13 cells. Sign-off
+run with ``--only slack,electrical,clocks`` passed all three: setup +27.0 ps at SS, hold +4.2 ps at FF, every pin
+within the slew limit. Flat clock skew across levels was 77.9 ps at SS (top registers 479.1 to 557.0 ps) and
+57.0 ps at FF, and flat timing passed in func and shift at SS and FF. The other sign-off checks and the own checks
+apart from flat timing were not run on this trial.

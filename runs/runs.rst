@@ -653,3 +653,14 @@ Runs
      - 0 (route)
      - die 117,756
      - release-1.1.rst
+   * - top trial t24dbg, t24's routed top with 40ff8d7 and c0cf3cb
+     - 18ef371
+     - banteng
+     - final, ECO chain and finish; sign-off slack, electrical, clocks (run with --only); flat timing and clock skew
+     - +27.0 (SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 
+     - die 117,756
+     - release-1.1.rst
