@@ -13,6 +13,10 @@ runs on the RTL, and the same twelve on the top's synthesized and final netlists
 seeds and all ones). Every one passed. The project's own checks ran on the final netlists and parasitics of that
 release, the scan-shift check and the report step at c157305.
 
+Release 1.1 (runs/release-1.1.rst, attempt 5 at dd12ea7) ran the same sign-off runs and own checks on its own
+databases. Rows DR-10 and DR-16 give its figures where they changed the result. The other rows keep their release
+1.0 figures; the release 1.1 results of the same checks are listed in runs/release-1.1.rst.
+
 Serious findings
 ----------------
 
@@ -101,9 +105,10 @@ Serious findings
      - The enable register sits on an ordinary leaf and drives the gate directly.
      - Skew per domain and gate-enable setup at SS on the routed partition. In release 1.0 ``make clock-skew``
        reads a skew inside each partition of 31.4 ps on ``clk_1g``, 56.1 ps on ``clk_500`` and 21.2 ps on
-       ``clk_250`` at SS (21.7, 40.3 and 14.6 ps at FF), against 80 ps. The check as a whole fails on ``clk_1g``
-       insertion (661.9 ps, partitions up to 619.8 ps) and skew across levels (116.9 ps), which signoff/pending
-       lists under ``clock_skew``. The root gates' enable pins are setup endpoints of the partition's sign-off,
+       ``clk_250`` at SS (21.7, 40.3 and 14.6 ps at FF), against 80 ps. The check as a whole failed there on ``clk_1g``
+       insertion (661.9 ps) and skew across levels (116.9 ps). In release 1.1 (attempt 5) it passes: 31.6 ps on
+       ``clk_1g``, 27.6 ps on ``clk_500`` and 19.7 ps on ``clk_250`` inside each partition at SS, insertion 557.0 ps
+       and skew across levels 77.9 ps (57.0 ps at FF). The root gates' enable pins are setup endpoints of the partition's sign-off,
        whose setup at SS passes with +4.9 ps at worst over all endpoints (runs/egress_port-signoff.rst, Release
        1.0). The enable paths' own slack is not reported apart.
    * - DR-11
@@ -164,8 +169,9 @@ Minor findings
        The last CI run whose result is recorded, at 191fa8a, placed the partition at 58% and passed (runs/runs.rst). The
        check is not part of ``make signoff`` and was not run on the release 1.0 databases. There the partition was
        placed at 58%, and ``make utilization`` fails it at 61.2% routed against 58% within 3 points, since the clock
-       tree, 1,873 hold buffers and the ECO's cells are counted. The top is not met: 14.7% at floorplan and 17.1% routed
-       against 52% (DR-11). Its floorplan check holds it to the 15% of its setup, not to the 52% of the specification.
+       tree, 1,873 hold buffers and the ECO's cells are counted. In release 1.1 (attempt 5) the partition passes at
+       60.7% routed with 569 hold buffers. The top is not met: 14.7% at floorplan and 17.3% routed against 52%
+       (DR-11). Its floorplan check holds it to the 15% of its setup, not to the 52% of the specification.
    * - DR-17
      - Registering ``test_mode`` or ``scan_en`` at the boundary would break shift.
      - Both are exempt from the boundary-register rule.

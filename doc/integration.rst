@@ -582,9 +582,9 @@ estimates. The measured stamp latency, the idle power ratio and the sign-off sta
 Open items
 ----------
 
-Every row of signoff/pending stands below with its figure from release 1.0. The first part of each key is the level
-whose sign-off check fails, and a key without a level is one of the block's own checks. signoff/pending also gives
-the figures of the trials since release 1.0.
+Every row of signoff/pending stands below with its figure from release 1.1 (runs/release-1.1.rst, attempt 5). The
+first part of each key is the level whose sign-off check fails, and a key without a level is one of the block's own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -592,49 +592,13 @@ the figures of the trials since release 1.0.
 
    * - Item
      - What is open
-   * - ``banteng:electrical``
-     - Slew over 0.32 ns on 6 pins at SS (worst place3958/Y 0.3335 ns, _15335_/Y 0.3279 ns) on long band nets after
-       the ECO's reroute; the ECO's repair_design mends nets within 15% of the limit on the first route's parasitics,
-       and these grew in the reroute; buffering long nets by length (repair_design -max_wire_length) in the ECO is
-       the next fix.
-   * - ``banteng:clocks``
-     - Clock-pin slew 146.7 ps at TT against 60 on 8 of 4,019 pins, and port skew 64.3 ps at SS (52.6 at TT) against
-       50 on 8 of 301 port registers, all fabric-ingress registers (u_fabric_ingress.beat_user[25] worst) that the
-       placer put in the memory column, whose leaf net routes round the memories; a placement region keeping the
-       band's registers out of the column is the next fix.
-   * - ``banteng:slack``
-     - Hold -15.6 ps at FF in func and shift on 80 endpoints; the worst paths run from clk_reg registers into the
-       write inputs of the assoc_rf register files (u_register_unit.u_reg_block.key_waddr[5] to
-       u_assoc_lookup.g_row[2].u_assoc_rf.u_macro/waddr_in[5]), whose write clock net (clkbuf_1_1__f_clk_reg, 97 fF)
-       reaches the macros at 0.22 ns of slew and 98 ps of wire delay; and shift SS hold -0.6 ps on 2 bridge
-       endpoints; the ECO's FF session passed these paths, so its timing of the macro clock net differs from sign-
-       off's.
    * - ``banteng:goals``
-     - Die_area_um2 117,756 against at most 95,000: three floorplans within 94,928 um2 at 2:1 (52.0 to 53.3%)
+     - Die area 117,756 um2 against at most 95,000. Three floorplans within 94,928 um2 at 2:1 (52.0 to 53.3%)
        overflowed global route by 93,370 at best, since the 9.18 um band above the partitions carries every east-west
        net (runs/banteng-outline.rst).
-   * - ``flat_timing``
-     - Fails: func SS -283.2 ps on 5 endpoints (scan_in[19] reaches port 2's scan input over a 77.7 fF top wire, and
-       the hold cell at that input reads 879 ps with the wire into it); shift SS -293.6 ps on 1,354 endpoints
-       (scan_en into port 3's enable tree, where the top's sign-off, timing the partition by its view, reads +248.5
-       ps); func and shift FF hold -15.6 ps on 79 endpoints (banteng:slack); func SS and FF otherwise pass; the
-       partition's views carry no wire parasitics (handoff_check), so the top's repair met these paths against views
-       that are too fast.
-   * - ``clock_skew``
-     - Fails: clk_1g insertion 661.9 ps at SS against 600 (top registers 545.1 to 661.9 ps, partitions 584.6 to 619.8
-       ps) and skew across levels 116.9 ps at SS and 109.6 ps at FF against 100; the divider's clock buffer and two
-       more entry buffers made the partitions' clk_1g tree about 24 ps later in its view (399.2 ps) and the top
-       balanced its registers to it; every crossing between clk_1g and a divided clock passes (51.2 ps at most) and
-       divided insertion is 558.6 to 640.2 ps.
    * - ``utilization``
-     - Fails: banteng 17.1% routed against 52% (see banteng:goals); egress_port 61.2% routed against 58% within 3
-       points (placed at 58%; the routed figure counts the tree, 1,873 hold buffers and the ECO's cells); SLVT 5.4%
-       and 3.9% pass.
-   * - ``handoff_check``
-     - Fails: the top's Liberty model differs from flat timing beyond 10 ps or 3% on 1,347 of 1,494 port figures at
-       SS (1,297 at TT, 1,226 at FF); worst scan_in[19] setup -469.8 ps, transmit 176 ps, fabric and register 99 ps;
-       both abstracts pass; the partition's timing views (flow/lib/timing_view.tcl) extract parasitics without
-       reading them, so they and the top's model carry no partition wires (on the closure pass's partition at SS,
-       clk_1g tree path 374.9 against 407.7 ps with wires, tx_clk 138 against 233 ps), and write_timing_model leaves
-       the derates out of setup and hold values; the view fix moves the top's clock balance target and waits for a
-       trunk rebalance.
+     - The top's 17.3% routed against 52% within 3 points follows its outline (see ``banteng:goals``). The
+       partition passes at 60.7% routed, and the SLVT shares (5.5% and 4.1%) pass.
+
+The top's own place-and-route and sign-off read the partitions' maximum views only, so hold at a partition output
+is judged there on its latest arrival. Flat timing at FF covers these paths and passes in release 1.1.

@@ -129,3 +129,23 @@ The same sessions reproduced attempt 4's 113.8 ps from its final database, so th
 own check. Flat timing passes in func at SS and FF on t23. The earliest register is now
 ``u_assoc_lookup.result_rows[170]`` behind a moved leaf, which came 11 ps earlier than the session's estimate, so
 the margin at SS is 4.8 ps. Sign-off of t23's top was not run.
+
+Release 1.1 attempt 5
+---------------------
+
+Attempt 5 (dd12ea7) built the top from its floorplan with the trim and the partition views that carry their wires,
+and its own clock-skew check passed at both corners. The trim saw the partitions' registers at 486.2 to 538.0 ps
+and the top's at 478.0 to 590.1 ps, removed ``delaybuf_14_clk_1g`` and moved two lookup leaves, as in trial t24dbg.
+From the check's reports (ps)::
+
+    func SS  top      clk_1g   3612   479.1   557.0   77.9
+             u_port0  clk_1g  10113   507.1   538.7   31.6
+             u_port3  clk_1g  10113   496.1   527.7   31.6
+             clk_1g across levels: skew 77.9, budget 100
+    func FF  top      clk_1g   3612   296.3   353.3   57.0
+             u_port3  clk_1g  10113   313.7   333.4   19.6
+             clk_1g across levels: skew 57.0, budget 100
+
+The earliest register at both corners is the lookup memory ``u_assoc_lookup.g_row[1].u_assoc_rf.u_macro``, and the
+latest at SS is ``u_header_builder.ing_data[93]``, 2.1 ps after the trim's estimate of 554.9 ps. The
+margin at SS is 22.1 ps.

@@ -444,3 +444,8 @@ The views were written at 1 thread per corner from copies of attempt 4's partiti
 models at 1 or 2 threads from its ``final.odb``. The partition's view at SS written with its extraction and with
 the extraction's earlier SPEF is the same to the byte. Neither ``make handoff-final``, the views of a placed
 partition (estimated parasitics), the top's place-and-route flow with the new views, nor sign-off was run.
+
+Release 1.1 attempt 5 (dd12ea7) was the first release run with these views. ``make handoff-check`` passed there at
+every corner: both abstracts read back and match, and 0 of 1,494 port figures lie outside the tolerance at SS, TT
+and FF, with none kinder than flat timing. The worst differences at SS were -9.6 ps of hold at ``tx0_tready`` and
+-8.9 ps of output delay at ``tx2_tdata[24]`` (tolerance 10 ps), the residuals described above.

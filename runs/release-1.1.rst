@@ -2,8 +2,9 @@ Release 1.1
 ===========
 
 Release 1.1 is one clean-checkout ``make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record``, unattended,
-at one commit. Attempt 2, at 713a7cc, ran to the end. This record keeps each attempt, what stopped or failed in it
-and what was changed after it.
+at one commit. Attempt 5, at dd12ea7, is the release: ``egress_port`` ends SIGNOFF PASS, ``banteng`` SIGNOFF OPEN
+on its outline goal alone, and every own check passes except the top's utilization, which follows the outline.
+This record keeps each attempt, what stopped or failed in it and what was changed after it.
 
 Attempt 1, at a15b696
 ---------------------
@@ -477,3 +478,152 @@ run with ``--only slack,electrical,clocks`` passed all three: setup +27.0 ps at 
 within the slew limit. Flat clock skew across levels was 77.9 ps at SS (top registers 479.1 to 557.0 ps) and
 57.0 ps at FF, and flat timing passed in func and shift at SS and FF. The other sign-off checks and the own checks
 apart from flat timing were not run on this trial.
+
+Attempt 5, at dd12ea7
+---------------------
+
+A fresh clone of dd12ea7, with the locked limits beside it, ran ``make signoff THREADS=14 TOP_THREADS=10
+SIGNOFF_ARGS=--record`` unattended from 20:28 to 01:16 (4 hours 48 minutes), with no file of the clone changed. Apart from two layout
+pictures drawn from its finished databases, nothing else ran on the machine.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+   * - Partition synthesis (74,508 cells), floorplan, placement and shift check
+     - 20:51
+   * - Partition tree, repair sessions and global route
+     - 21:05
+   * - Partition detailed route (994 s, 0 violations), ECO sessions and first reroute (0 violations)
+     - 22:00
+   * - Partition slew session (1 buffer) and second reroute (778 s, 0 violations), finish, views
+     - 22:36
+   * - Top floorplan to global route
+     - 22:51
+   * - Top detailed route (1,187 s, 0 violations), clock trim, ECO sessions and first reroute (0 violations)
+     - 23:40
+   * - Top slew session (10 buffers, 3 on clock nets, 15 beside partition inputs), hold sessions (15 cells) and
+       second reroute (959 s, 0 violations), finish
+     - 00:02
+   * - Partition sign-off (beside the top's layout)
+     - 22:48
+   * - Top sign-off
+     - 00:31
+   * - Own checks, hold census, hand-off views and read-back
+     - 01:16
+
+The partition's stages gave the same databases as attempts 3 and 4, and its sign-off the same figures.
+``egress_port`` ended **SIGNOFF PASS**, 28 checks passing: setup +2.6 ps at SS, hold +5.6 ps at FF in func and
++5.1 ps in shift, shift setup +3,910 ps, clock-pin slew 34.0 ps at TT, port skew 11.5 ps at SS, slew 0.2543 ns at
+worst (FF), IR drop 0.242%, power 25.17 mW, utilization 61.1%, drc, lvs and mutants pass.
+
+``banteng`` ended **SIGNOFF OPEN**, 28 checks passing, open: goals (die area 117,756 um2 against 95,000). Setup
++27.0 ps at SS, hold +4.2 ps at FF in func and shift, shift setup +3,504 ps, clock-pin slew 50.4 ps at TT on 4,019
+pins, port skew 27.4 ps at SS for clk_1g and 122.3 ps for clk_reg (limits 50 and 500), slew 0.3042 ns at worst
+(SS), IR drop 0.371%, power 123.1 mW in the top's power check, drc, lvs and mutants pass. The ECO added 809
+cells, and every route ended with 0 violations.
+
+The top's ECO opened with the clock trim on the routed wires. It found the partitions' registers at 486.2 to
+538.0 ps and the top's at 478.0 to 590.1 ps, removed ``delaybuf_14_clk_1g`` (35.2 ps ahead of 784 registers) and
+moved two lookup leaves 42 to 46 ps earlier, for an estimate of 478.0 to 554.9 ps against a window of 458.0 to
+566.2 ps. Flat timing then put the top's clk_1g registers at 479.1 to 557.0 ps at SS. The slew session put three
+clock buffers on ``clksplit_2_net``, which held the slew and hold faults of rehearsal t24. Both figures equal trial
+t24dbg's, which was built from the same floorplan with the same flow.
+
+.. list-table:: Own checks of attempt 5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - PASS in func and shift at SS and FF: clk_1g setup +13.1 ps at SS, hold +4.5 ps at FF; clk_reg hold +5.7 ps
+       at FF
+   * - Clock skew
+     - PASS: clk_1g across levels 77.9 ps at SS and 57.0 ps at FF; crossings 23.0 ps at most (SS)
+   * - Scan shift, four-state
+     - PASS (8 and 4 chains; 7 and 21 control outputs known after reset)
+   * - Stamp latency
+     - PASS, 16 cycles in 636 stamps
+   * - Stamp offset
+     - 15,952.9 to 15,963.8 ps at SS (spread 11.0 ps), 15,964.7 to 15,974.7 at TT, 15,969.9 to 15,979.2 at FF
+   * - Idle power ratio
+     - PASS, 10.4% at SS (12.31 over 118.53 mW), 8.2% at TT and FF
+   * - IR sum
+     - PASS, 0.614%
+   * - Utilization
+     - ``egress_port`` PASS; ``banteng`` FAIL, 17.3% (outline)
+   * - Hold census
+     - ``egress_port`` 569 buffers (141 SS, 428 FF); ``banteng`` 2,156 (760 SS, 926 FF and 94 shift FF in
+       repair; 18 SS, 331 FF, 12 shift FF in the ECO's first sessions; 13 FF and 2 shift FF after the slew session)
+   * - Hand-off read-back
+     - PASS at SS, TT and FF: abstracts read back and match; 0 of 1,494 port figures outside the tolerance
+       at each corner, none kinder than flat timing
+
+.. list-table:: Clock insertion by level, flat (ps)
+   :header-rows: 1
+
+   * - Clock and level
+     - SS
+     - FF
+   * - clk_1g, top registers
+     - 479.1 to 557.0
+     - 296.3 to 353.3
+   * - clk_1g, partition registers (ports 0 to 3)
+     - 496.1 to 538.7
+     - 313.7 to 342.7
+   * - clk_1g, across levels (limit 600 insertion, 100 skew)
+     - 557.0, skew 77.9
+     - 353.3, skew 57.0
+   * - clk_500 and clk_250, partition registers (limit 700)
+     - 485.7 to 534.8
+     - 301.4 to 333.3
+   * - clk_reg, top registers
+     - 447.8 to 671.9
+     - 282.4 to 466.4
+
+.. list-table:: Against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 attempt 5
+   * - ``banteng`` sign-off
+     - FAIL (hold -15.6 ps at FF, clock-pin slew 146.7 ps, port skew 64.3 ps, slew on 6 pins, die area)
+     - OPEN, goals only (die area)
+   * - ``banteng`` setup and hold
+     - +21.5 ps SS, -15.6 ps FF
+     - +27.0 ps SS, +4.2 ps FF
+   * - Flat timing, failing endpoints
+     - 5, 79 and 1,356
+     - 0 in func and shift at SS and FF
+   * - clk_1g insertion and skew across levels, SS
+     - 661.9 and 116.9 ps
+     - 557.0 and 77.9 ps
+   * - clk_1g skew across levels, FF
+     - 109.6 ps
+     - 57.0 ps
+   * - Hold buffers, partition
+     - 1,873
+     - 569
+   * - Hold buffers, top
+     - 5,073
+     - 2,156
+   * - Hand-off read-back
+     - FAIL
+     - PASS
+
+make ended with exit 2, after every stage, both sign-off runs and every report had run, because the top's
+utilization check fails with its outline (17.3% against 52%), as its row in signoff/pending says. No other target
+failed.
+
+The hand-off read-back was the first on views that carry the partition's pin wires, a minimum view and checks by
+input slew. Its worst differences at SS were 2.7 ps of setup at ``scan_in[15]``, -9.6 ps of hold at ``tx0_tready``
+and -8.9 ps of output delay at ``tx2_tdata[24]``, each within its 10 ps tolerance, and 16.4 ps at ``scan_out[20]``
+against 31.7 ps. The ``tready`` and transmit residuals come from the view being written with ``test_mode`` high
+(runs/handoff.rst).
+
+Every item of the issue's list now passes at both levels except the top's outline goal and the utilization that
+follows it, which stay open with their rows in signoff/pending. Not run in this attempt: the top's place-and-route
+and sign-off against the partitions' minimum views, which they still do not read. Flat timing at FF covers the
+partition-output hold paths and passes.

@@ -664,3 +664,25 @@ Runs
      - 
      - die 117,756
      - release-1.1.rst
+   * - release 1.1 attempt 5, partition
+     - dd12ea7
+     - egress_port
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +2.6 (SS)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 (route)
+     - die 21,141
+     - release-1.1.rst
+   * - release 1.1 attempt 5, top
+     - dd12ea7
+     - banteng
+     - sign-off (SIGNOFF OPEN: goals); own checks
+     - +27.0 (SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - release-1.1.rst

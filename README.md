@@ -9,27 +9,30 @@ the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz cloc
 
 <img src="doc/images/banteng_final.png" width="480" alt="banteng after routing in the release 1.1 run: four partitions in a row along the south edge, the memory column between ports 1 and 2, the top's logic in the band along the north edge, cells coloured by unit">
 
-The picture shows the routed top of the release 1.1 run at c3b1ad5 (481.9 x 241.1 um core), drawn without fill:
-standard cells coloured by unit, the memories and partitions as boxes, and the clock wires.
+The picture shows the routed top of the release 1.1 run at dd12ea7 (attempt 5, 481.9 x 241.1 um core), drawn
+without fill: standard cells coloured by unit, the memories and partitions as boxes, and the clock wires.
 doc/images/egress_port_final.png shows the routed partition of the same run in the same way.
 
 ## Release 1.1 run
 
-The release 1.1 run is the clean-checkout `make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record` of 1c5799c
-recorded in runs/release-1.1.rst (attempt 4). It built both levels to GDS and ran both sign-off runs and the
-project's own checks unattended.
+The release 1.1 run is the clean-checkout `make signoff THREADS=14 TOP_THREADS=10 SIGNOFF_ARGS=--record` of dd12ea7
+recorded in runs/release-1.1.rst (attempt 5). It built both levels to GDS and ran both sign-off runs and the
+project's own checks unattended in 4 hours 48 minutes.
 
 - `egress_port` is **signed off**: SIGNOFF PASS with 28 checks passing.
 - `banteng` ends **SIGNOFF OPEN** with 28 checks passing; the only open item is the outline goal (die area 117,756
-  um2 against 95,000). Setup +32.8 ps at SS, hold +3.6 ps at FF, clock-pin slew 39.6 ps, every pin within the slew
+  um2 against 95,000). Setup +27.0 ps at SS, hold +4.2 ps at FF, clock-pin slew 50.4 ps, every pin within the slew
   limit.
-- The project's checks: flat timing, scan shift, four-state, stamp latency (636 stamps of 16 cycles), idle power
-  (10.4%), the IR sum (0.614%) and the partition's utilization pass. Clock skew across levels fails at SS (113.8 ps
-  against 100), the hand-off read-back fails, and the top's utilization (17.5%) fails with its outline.
+- The project's checks: flat timing, clock skew across levels (77.9 ps at SS, 57.0 ps at FF), scan shift,
+  four-state, stamp latency (636 stamps of 16 cycles), idle power (10.4%), the IR sum (0.614%), the hand-off
+  read-back (0 of 1,494 port figures outside the tolerance at each corner) and the partition's utilization pass.
+  The top's utilization (17.3%) fails with its outline, so `make signoff` ends with exit 2.
 
-Release 1.1 attempt 3 (c3b1ad5) ended SIGNOFF FAIL at the top on hold at FF and one slew pin, and attempt 2 (713a7cc) ended SIGNOFF OPEN at the top on clock-pin slew, slew on 13 pins and die area, with
-every slack item passing. Release 1.0 (runs/release-1.0.rst) signed off the partition; its top ended SIGNOFF FAIL on
-hold (-15.6 ps at FF), clock-pin slew, port skew, slew and die area.
+Attempt 4 (1c5799c) ended the same way at sign-off but failed clock skew across levels (113.8 ps at SS) and the
+hand-off read-back. Attempt 3 (c3b1ad5) ended SIGNOFF FAIL at the top on hold at FF and one slew pin, and attempt 2
+(713a7cc) ended SIGNOFF OPEN at the top on clock-pin slew, slew on 13 pins and die area. Release 1.0
+(runs/release-1.0.rst) signed off the partition; its top ended SIGNOFF FAIL on hold (-15.6 ps at FF), clock-pin
+slew, port skew, slew and die area.
 
 ## Targets and measured results
 
@@ -38,31 +41,31 @@ hold (-15.6 ps at FF), clock-pin slew, port skew, slew and die area.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.8 Gb/s (sign-off's bench_block_gbps) | release 1.1 (bench) |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); gate-level, 636 stamps of 16 cycles in 40 runs | release 1.1 attempt 4 |
-| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.951 to 15.965 ns at SS, 15.963 to 15.976 at TT, 15.968 to 15.980 at FF, 14.0 ps across ports at most | stamp-offset, release 1.1 |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); gate-level, 636 stamps of 16 cycles in 40 runs | release 1.1 attempt 5 |
+| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.953 to 15.964 ns at SS, 15.965 to 15.975 at TT, 15.970 to 15.979 at FF, 11.0 ps across ports at most | stamp-offset, release 1.1 attempt 5 |
 | Top-level testbench | passes | 12 of 12 runs pass | release 1.1 (bench) |
 | Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | release 1.1 |
 | Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,508 (11,541 flops) at synthesis | release 1.1 |
 | Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | release 1.1 |
-| Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks | release 1.1 (attempts 2 and 3) |
-| Top whole sign-off run | SIGNOFF PASS | OPEN, 28 checks pass; open: goals (die area) | release 1.1 attempt 4 |
-| Partition setup and hold, routed and extracted | 0 ps | PASS (setup +2.6 ps SS, hold +5.1 ps FF) | release 1.1 attempt 3 |
-| Top setup and hold, routed and extracted | 0 ps | PASS (setup +32.8 ps SS, hold +3.6 ps FF, shift hold +0.6 ps FF) | release 1.1 attempt 4 |
-| IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.243%, 0.371%, 0.614% (PASS) | release 1.1 |
-| Power, workload at TT | | partition 25.18 mW; 123.1 mW in the top's power check | release 1.1 |
-| Hold buffers, partition | | 569 (141 SS, 428 FF); 1,873 in release 1.0 | hold census, release 1.1 |
-| Hold buffers, top | | 2,202 (815 SS, 1,204 FF, 90 shift FF in repair; 60 FF and 33 shift FF in the ECO); 5,073 in release 1.0 | hold census, release 1.1 |
-| Skew between clk_1g and a divided clock at crossings | at most 80 ps | PASS, 20.8 ps at most at SS and 16.0 ps at FF | clock-skew, release 1.1 |
-| Divided-clock insertion (flat) | 700 ps | 481.3 to 532.3 ps at SS | clock-skew, release 1.1 |
-| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | FAIL at SS: 591.1 ps and 113.8 ps (top registers 477.3 to 591.1, partitions 483.2 to 535.3); 94.7 ps at FF | clock-skew, release 1.1 attempt 4 |
-| Flat timing across the hierarchy | 0 ps | PASS in func and shift at SS and FF (clk_1g setup +12.5 ps at SS, hold +0.5 ps at FF) | flat-timing, release 1.1 |
+| Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks | release 1.1 (attempts 2 to 5) |
+| Top whole sign-off run | SIGNOFF PASS | OPEN, 28 checks pass; open: goals (die area) | release 1.1 attempt 5 |
+| Partition setup and hold, routed and extracted | 0 ps | PASS (setup +2.6 ps SS, hold +5.6 ps FF, shift hold +5.1 ps FF) | release 1.1 (attempts 3 to 5) |
+| Top setup and hold, routed and extracted | 0 ps | PASS (setup +27.0 ps SS, hold +4.2 ps FF, shift hold +4.2 ps FF) | release 1.1 attempt 5 |
+| IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.242%, 0.371%, 0.614% (PASS) | release 1.1 attempt 5 |
+| Power, workload at TT | | partition 25.17 mW; 123.1 mW in the top's power check | release 1.1 attempt 5 |
+| Hold buffers, partition | | 569 (141 SS, 428 FF); 1,873 in release 1.0 | hold census, release 1.1 attempt 5 |
+| Hold buffers, top | | 2,156 (760 SS, 926 FF, 94 shift FF in repair; 18 SS, 344 FF and 14 shift FF in the ECO); 5,073 in release 1.0 | hold census, release 1.1 attempt 5 |
+| Skew between clk_1g and a divided clock at crossings | at most 80 ps | PASS, 23.0 ps at most at SS and 15.2 ps at FF | clock-skew, release 1.1 attempt 5 |
+| Divided-clock insertion (flat) | 700 ps | 485.7 to 534.8 ps at SS (PASS) | clock-skew, release 1.1 attempt 5 |
+| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | PASS: 557.0 ps and 77.9 ps at SS (top registers 479.1 to 557.0, partitions 496.1 to 538.7); 57.0 ps at FF | clock-skew, release 1.1 attempt 5 |
+| Flat timing across the hierarchy | 0 ps | PASS in func and shift at SS and FF (clk_1g setup +13.1 ps at SS, hold +4.5 ps at FF) | flat-timing, release 1.1 attempt 5 |
 | Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 17.3%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
-| Hold ECO on the routed database | routes clean | 0 violations at both levels after both reroutes (partition 38 cells, top 591) | release 1.1 attempt 3 |
-| SLVT share of cells | at most 32% | 5.5% partition, 3.9% top (routed) | utilization, release 1.1 |
-| Partition utilization | 58% within 3 points | 60.7% routed (PASS) | utilization, release 1.1 |
-| Idle over full-load standard-cell power | at most 15% | PASS: 10.3% at SS (12.27 over 118.58 mW), 8.2% at TT, 8.1% at FF | idle-power-ratio, release 1.1 |
-| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains shift; four-state passes at both levels | scan-shift, four-state, release 1.1 |
-| Hand-off views read back and timed like flat | | FAIL: both abstracts read back and match; the top's Liberty model lies outside the tolerance on 344 to 345 of 1,494 port figures per corner (see Open) | handoff-check, release 1.1 attempt 4 |
+| Hold ECO on the routed database | routes clean | 0 violations at both levels after both reroutes (partition 38 cells, top 809) | release 1.1 attempt 5 |
+| SLVT share of cells | at most 32% | 5.5% partition, 4.1% top (routed) | utilization, release 1.1 attempt 5 |
+| Partition utilization | 58% within 3 points | 60.7% routed (PASS) | utilization, release 1.1 attempt 5 |
+| Idle over full-load standard-cell power | at most 15% | PASS: 10.4% at SS (12.31 over 118.53 mW), 8.2% at TT and FF | idle-power-ratio, release 1.1 attempt 5 |
+| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains shift; four-state passes at both levels | scan-shift, four-state, release 1.1 attempt 5 |
+| Hand-off views read back and timed like flat | | PASS: both abstracts read back and match; 0 of 1,494 port figures outside the tolerance at SS, TT and FF | handoff-check, release 1.1 attempt 5 |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. The largest parts of the partition are the
 AES core with twenty table S-boxes built for depth (about 14,000 cells), the GHASH multiplier (about 11,000), the
@@ -77,25 +80,26 @@ Closed in release 1.1 against release 1.0:
 - Slew on every data pin and partition input of the top passes (attempt 3). After the first reroute, a session at
   SS puts buffers beside partition inputs over 75 ps and halfway along nets near the limit, and the top is routed
   again (runs/eco-slew-trials.rst).
-- Flat timing passed in both modes at SS and FF, and flat clk_1g insertion (566.3 ps) and skew across levels (90.0
-  ps) passed in attempt 2 (661.9 and 116.9 ps in release 1.0).
+- Flat timing passes in both modes at SS and FF (attempts 2, 4 and 5).
+- Clock skew across levels passes: 77.9 ps at SS and 57.0 ps at FF, with flat clk_1g insertion of 557.0 ps
+  (attempt 5; 116.9 ps and 661.9 ps in release 1.0). The top's ECO opens with a clock trim on its routed wires,
+  which removes delay buffers ahead of late branches and moves late leaves to earlier nets
+  (runs/clock-skew-levels.rst).
 - The top's whole sign-off passes every item but the outline goal, and the stamp-latency check passes at gate level
-  (attempt 4). Clock feed repeaters now stand on legal sites near their points, and the ECO repairs hold at FF once
-  more after its slew session.
-- The partition's utilization passes (61.1% at sign-off), with 569 hold buffers in attempt 2 (1,873 in release
-  1.0). Top hold buffers fell from 5,073 to 2,202 in attempt 2.
+  (attempts 4 and 5). Clock feed repeaters stand on legal sites near their points, the ECO puts clock buffers on
+  slow clock nets and repairs hold at FF once more after its slew session.
+- The partition's utilization passes (60.7% routed), with 569 hold buffers (1,873 in release 1.0). Top hold buffers
+  fell from 5,073 to 2,156.
+- The hand-off read-back passes at SS, TT and FF (attempt 5). The partition's views carry their pin wires, a
+  minimum view and setup and hold checks by input slew (runs/handoff.rst).
 
-Open, each with its figure and cause in signoff/pending:
+Open:
 
-- Clock skew across levels: 113.8 ps at SS against 100 in attempt 4. The top's tree is balanced on placement
-  estimates, which miss single leaves by up to 68 ps once routed (runs/clock-skew-levels.rst). Since 461c608 the
-  top's ECO trims the skew on its routed wires first. On attempt 4's routed top this gave 95.2 ps at SS and
-  60.5 ps at FF (trial t23), but no release run has used it yet.
-- The hand-off read-back: the top's Liberty model against flat timing. Since 91249ee the partition's views carry
-  their pin wires, a minimum view and checks by input slew. On attempt 4's databases the read-back then found 0
-  misses at every corner, but no release run has used the new views yet.
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route, and the top's
-  utilization (17.5%), which follows it.
+  utilization (17.3%), which follows it. Both have rows in signoff/pending, and `make signoff` ends with exit 2
+  on the utilization check.
+- The top's own place-and-route and sign-off read the partitions' maximum views only, so hold at partition outputs
+  is judged there on the latest arrivals. Flat timing at FF, which passes, covers these paths.
 
 ## Using the repository
 
