@@ -483,8 +483,8 @@ Attempt 5, at dd12ea7
 ---------------------
 
 A fresh clone of dd12ea7, with the locked limits beside it, ran ``make signoff THREADS=14 TOP_THREADS=10
-SIGNOFF_ARGS=--record`` unattended from 20:28 to 01:16 (4 hours 48 minutes), with no file of the clone changed. Apart from two layout
-pictures drawn from its finished databases, nothing else ran on the machine.
+SIGNOFF_ARGS=--record`` unattended from 20:28 to 01:16 (4 hours 48 minutes), with no file of the clone changed.
+Apart from two layout pictures drawn from its finished databases, nothing else ran on the machine.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -513,7 +513,7 @@ pictures drawn from its finished databases, nothing else ran on the machine.
    * - Own checks, hold census, hand-off views and read-back
      - 01:16
 
-The partition's stages gave the same databases as attempts 3 and 4, and its sign-off the same figures.
+The partition's sign-off gave the same figures as in attempts 3 and 4.
 ``egress_port`` ended **SIGNOFF PASS**, 28 checks passing: setup +2.6 ps at SS, hold +5.6 ps at FF in func and
 +5.1 ps in shift, shift setup +3,910 ps, clock-pin slew 34.0 ps at TT, port skew 11.5 ps at SS, slew 0.2543 ns at
 worst (FF), IR drop 0.242%, power 25.17 mW, utilization 61.1%, drc, lvs and mutants pass.
@@ -528,8 +528,8 @@ The top's ECO opened with the clock trim on the routed wires. It found the parti
 538.0 ps and the top's at 478.0 to 590.1 ps, removed ``delaybuf_14_clk_1g`` (35.2 ps ahead of 784 registers) and
 moved two lookup leaves 42 to 46 ps earlier, for an estimate of 478.0 to 554.9 ps against a window of 458.0 to
 566.2 ps. Flat timing then put the top's clk_1g registers at 479.1 to 557.0 ps at SS. The slew session put three
-clock buffers on ``clksplit_2_net``, which held the slew and hold faults of rehearsal t24. Both figures equal trial
-t24dbg's, which was built from the same floorplan with the same flow.
+clock buffers on ``clksplit_2_net``, which held the slew and hold faults of rehearsal t24. The trim's moves and the
+flat skew equal those of trial t24dbg, which was built from the same floorplan with the same flow.
 
 .. list-table:: Own checks of attempt 5
    :header-rows: 1
