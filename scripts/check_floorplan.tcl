@@ -6,24 +6,14 @@ source flow/$level/setup.tcl
 
 # targets of the floorplan
 set plan {
-  egress_port {utilization 0.58 top_layer M6 chains 8}
-  banteng {utilization 0.15 top_layer M7 chains 4}
+  egress_port {utilization 0.58 top_layer M6 chains 8 halo 2.0}
+  banteng {utilization 0.15 top_layer M7 chains 4 halo 2.0 own_area 4649.0}
 }
 set misses 0
 proc miss {text} {
   global misses
   puts "MISS $text"
   incr misses
-}
-
-foreach {name value} [list utilization $target_utilization top_layer $top_routing_layer \
-                        chains $chain_count] {
-  if {[dict get $plan $level $name] != $value} {
-    miss "setting $name is $value, the plan says [dict get $plan $level $name]"
-  }
-}
-if {$supply_pin_layer ne [dict get $plan $level top_layer]} {
-  miss "supply pins on $supply_pin_layer"
 }
 
 read_db $database
@@ -33,6 +23,48 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set dbu [$tech getDbUnitsPerMicron]
 set top_routing_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+
+# A top built to an area limit is planned on its outline: its own cells and memories over the core outside
+# the partitions, and 1.08 um halos (four rows) where 2 um halos would leave the memory column narrower than
+# the widest memory.
+set reasons {}
+if {$level eq "banteng" && $die_area_limit ne ""} {
+  set free_area [expr {double([$core dx]) * [$core dy]}]
+  set boxes {}
+  set memory_width 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $hardened_blocks} {
+      set box [$inst getBBox]
+      set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
+      regexp {(\d+)$} [$inst getName] -> port
+      dict set boxes $port $box
+    } elseif {[$master isBlock]} {
+      set memory_width [expr {max($memory_width, [$master getWidth])}]
+    }
+  }
+  set planned [expr {round(100 * [dict get $plan $level own_area] / ($free_area / $dbu / $dbu)) / 100.0}]
+  dict set plan $level utilization $planned
+  dict set reasons utilization [format "the planned %.0f um2 of own cells and memories over the %.0f um2 of core outside the partitions at a die area limit of %s um2" \
+    [dict get $plan $level own_area] [expr {$free_area / $dbu / $dbu}] $die_area_limit]
+  set column [expr {([[dict get $boxes 2] xMin] - [[dict get $boxes 1] xMax]) / double($dbu) - 4 * (2.0 - $macro_halo)}]
+  if {$column < $memory_width / double($dbu) + 4.0} {
+    dict set plan $level halo 1.08
+    dict set reasons halo [format "with 2 um halos the memory column would be %.2f um, narrower than the %.2f um memory and its halos" \
+      $column [expr {$memory_width / double($dbu) + 4.0}]]
+  }
+}
+
+foreach {name value} [list utilization $target_utilization top_layer $top_routing_layer \
+                        chains $chain_count halo $macro_halo] {
+  set wanted [dict get $plan $level $name]
+  if {[string is double -strict $value] ? abs($wanted - $value) > 1e-3 : $wanted ne $value} {
+    miss "setting $name is $value, the plan says $wanted[expr {[dict exists $reasons $name] ? ", from [dict get $reasons $name]" : ""}]"
+  }
+}
+if {$supply_pin_layer ne [dict get $plan $level top_layer]} {
+  miss "supply pins on $supply_pin_layer"
+}
 
 # utilization, with scan flops counted at their planned area
 set used 0.0

@@ -46,14 +46,42 @@ foreach name $partitions gap [list [expr {2 * $macro_halo}] $macro_column [expr 
 set east_edge [expr {[lindex $partition_x end] + $partition_width}]
 set core_width [expr {ceil(($east_edge - $core_margin) / 0.216 - 1e-6) * 0.216}]
 set core_height [expr {ceil($core_width / $die_aspect / 0.27) * 0.27}]
+
+# With an area limit the die is the largest 2:1 outline within it, on whole sites and rows. Ports 2 and 3
+# then stand from the east edge of the core, and the memory column takes the width left between ports 1 and 2.
+if {$die_area_limit ne ""} {
+  set core_width [expr {floor(sqrt($die_aspect * $die_area_limit) / 0.216) * 0.216}]
+  while {1} {
+    set core_height [expr {ceil($core_width / $die_aspect / 0.27 - 1e-6) * 0.27}]
+    if {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) <= $die_area_limit} {
+      break
+    }
+    set core_width [expr {$core_width - 0.216}]
+  }
+  set x3 [expr {floor(($core_margin + $core_width - $partition_width) / $pitch + 1e-6) * $pitch}]
+  set x2 [expr {floor(($x3 - $partition_width - 2 * $macro_halo) / $pitch + 1e-6) * $pitch}]
+  set partition_x [lreplace $partition_x 2 3 $x2 $x3]
+}
 set partition_area [expr {[llength $partitions] * $partition_width * $partition_height}]
 set channel [expr {[lindex $partition_x 1] - [lindex $partition_x 0] - $partition_width}]
+set column [expr {[lindex $partition_x 2] - [lindex $partition_x 1] - $partition_width}]
 set band [expr {$core_height - $partition_height - $transmit_strip}]
 set utilization [expr {$own_area / ($core_width * $core_height - $partition_area)}]
 utl::info FLW 30 [format "own cells and memories %.1f um2: core %.3f x %.3f um, channels %.3f um, band %.2f um, utilization %.3f" \
   $own_area $core_width $core_height $channel $band $utilization]
-if {$channel < 2 * $macro_halo || $channel >= 12.0 || $west_channel >= 12.0 || $band < 10.0} {
+if {$channel < 2 * $macro_halo - 1e-6 || $channel >= 12.0 || $west_channel >= 12.0 || $band < $band_minimum} {
   utl::error FLW 31 "partitions of $partition_width x $partition_height um do not fit this core"
+}
+
+# the memory column with its halos against the widest memory
+set memory_width 0.0
+foreach inst $memories {
+  set memory_width [expr {max($memory_width, [[$inst getMaster] getWidth] / 1000.0)}]
+}
+utl::info FLW 32 [format "memory column %.3f um for memories up to %.2f um wide with %.2f um halos" $column $memory_width $macro_halo]
+if {$column < $memory_width + 2 * $macro_halo} {
+  utl::error FLW 33 [format "memory column of %.3f um is narrower than %.2f um memories with %.2f um halos" \
+    $column $memory_width $macro_halo]
 }
 
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -89,7 +117,9 @@ foreach inst $memories {
   set master [$inst getMaster]
   if {[$master getName] eq "fakeram7_128x64"} {
     set y [expr {$y - [$master getHeight] / 1000.0}]
-    place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list [expr {$column_center - [$master getWidth] / 1000.0}] $y]
+    set width [expr {[$master getWidth] / 1000.0}]
+    set x [expr {min($column_center - $width / 2.0, max($column_center - $width, $column_x + $macro_halo))}]
+    place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list $x $y]
   } else {
     lappend files [$inst getName]
   }

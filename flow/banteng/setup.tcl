@@ -3,6 +3,7 @@ set top_routing_layer M7
 set supply_pin_layer M7
 set target_utilization 0.15
 set die_aspect 2.0
+set die_area_limit {}
 set macro_halo 2.0
 set chain_count 4
 set chain_first_port 32
@@ -24,4 +25,5 @@ proc pin_side {name} {
 set core_margin 1.08
 set transmit_strip 2.7
 set west_channel 10.0
+set band_minimum 10.0
 set macro_column 56.0
