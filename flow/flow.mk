@@ -33,7 +33,7 @@ $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/synth.v flow/%/setup.tcl flow/%/f
 		|| (grep -E 'ERROR|FLW' $(@D)/floorplan.log; exit 1)
 
 # the shift mode builds the scan enable tree and is checked in a session of its own
-$(BUILD_ROOT)/%/placed.odb: $(BUILD_ROOT)/%/floorplan.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/place.tcl flow/lib/check_mode.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/column.tcl)
+$(BUILD_ROOT)/%/placed.odb: $(BUILD_ROOT)/%/floorplan.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/place.tcl flow/lib/check_mode.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/column.tcl flow/$$*/early_groups.tcl)
 	$(call flow_env,$*) $(OPENROAD) -log $(@D)/place.log flow/lib/place.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/place.log; mv -f $@ $(@D)/placed.failed.odb; exit 1)
 	$(call flow_env,$*) MODE=shift $(OPENROAD) -log $(@D)/check_shift.log flow/lib/check_mode.tcl > /dev/null \
@@ -87,7 +87,7 @@ check-floorplan-fails: $(BUILD_ROOT)/egress_port/placed.odb
 cts-%: $(BUILD_ROOT)/%/cts.odb ;
 .PRECIOUS: $(BUILD_ROOT)/%/cts_tree.odb $(BUILD_ROOT)/%/cts.odb
 
-$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/cts_balance.tcl flow/$$*/balance_procs.tcl)
+$(BUILD_ROOT)/%/cts_tree.odb: $(BUILD_ROOT)/%/placed.odb constraints/%.func.sdc flow/lib/cts.tcl flow/lib/fanout_tree.tcl $$(wildcard flow/$$*/cts_balance.tcl flow/$$*/balance_procs.tcl flow/$$*/early_*.tcl)
 	$(call flow_env,$*) $(OPENROAD) -log $(@D)/cts_tree.log flow/lib/cts.tcl > /dev/null \
 		|| (grep -E 'ERROR|FLW' $(@D)/cts_tree.log; exit 1)
 

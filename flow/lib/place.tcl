@@ -15,7 +15,13 @@ if {[file exists $::env(FLOW_DIR)/$level/column.tcl]} {
   source $::env(FLOW_DIR)/$level/column.tcl
 }
 
-stitch_scan_chains $chain_count $chain_first_port $build_dir/scan_chains.tsv
+# a level with early input groups keeps each group in one run of a chain
+set segments {}
+if {[file exists $::env(FLOW_DIR)/$level/early_groups.tcl]} {
+  source $::env(FLOW_DIR)/$level/early_groups.tcl
+  set segments [early_scan_segments]
+}
+stitch_scan_chains $chain_count $chain_first_port $build_dir/scan_chains.tsv $segments
 
 # repair only where the level's setup asks for it
 if {[info exists repair_at_placement] && $repair_at_placement} {

@@ -106,7 +106,10 @@ proc clock_gate {inst} {
 # at 181 ps, capture on the cipher's at 219 ps, at FF), and hold buffers took the routed utilization to 61.0%
 # against 58% within 3 points. A lockup latch on the launching flop's clock is put wherever a chain
 # changes domain. Chain i runs from scan_in[first_port + i] to a buffer on scan_out[first_port + i].
-proc stitch_scan_chains {chain_count first_port chain_file} {
+# Flops named in segments (instance name to label) come ahead of the rest of their domain, one contiguous run
+# per label, so that a chain enters and leaves a group on an early subtree once. A chain never ends on a
+# synchronizer's first stage, which fails the crossing check once the chain's output is timed.
+proc stitch_scan_chains {chain_count first_port chain_file {segments {}}} {
   global scan_flop_cell lockup_cell
   set block [ord::get_db_block]
   set band_height 5400
@@ -116,7 +119,8 @@ proc stitch_scan_chains {chain_count first_port chain_file} {
     lassign [$inst getLocation] x y
     set band [expr {$y / $band_height}]
     set key [expr {$band % 2 ? -$x : $x}]
-    lappend flops [list [clock_domain $inst] [clock_gate $inst] $band $key [$inst getName] $inst]
+    set segment [expr {[dict exists $segments [$inst getName]] ? [dict get $segments [$inst getName]] : "~"}]
+    lappend flops [list [clock_domain $inst] [clock_gate $inst] $band $key [$inst getName] $inst $segment]
   }
   set domain_size {}
   foreach flop $flops {
@@ -125,6 +129,7 @@ proc stitch_scan_chains {chain_count first_port chain_file} {
   set flops [lsort -integer -index 3 $flops]
   set flops [lsort -integer -index 2 $flops]
   set flops [lsort -index 1 $flops]
+  set flops [lsort -index 6 $flops]
   set flops [lsort -index 0 $flops]
   set flops [lsort -command [list apply {{sizes a b} {
     expr {[dict get $sizes [lindex $b 0]] - [dict get $sizes [lindex $a 0]]}
@@ -133,6 +138,23 @@ proc stitch_scan_chains {chain_count first_port chain_file} {
   set latch_master [[ord::get_db] findMaster $lockup_cell]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set total [llength $flops]
+
+  # each labelled run must stay inside one chain
+  set chain_of [dict create]
+  for {set index 0} {$index < $total} {incr index} {
+    set segment [lindex $flops $index 6]
+    if {$segment eq "~"} continue
+    set chain [expr {$index * $chain_count / $total}]
+    while {$chain + 1 < $chain_count && ($chain + 1) * $total / $chain_count <= $index} {
+      incr chain
+    }
+    dict set chain_of $segment $chain 1
+  }
+  dict for {segment chains} $chain_of {
+    if {[dict size $chains] > 1} {
+      utl::error FLW 22 "scan segment $segment spans chains [dict keys $chains]"
+    }
+  }
   set file [open $chain_file w]
   puts $file "chain\tposition\tinstance\tcell\tdomain"
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -143,8 +165,21 @@ proc stitch_scan_chains {chain_count first_port chain_file} {
     set source_domain ""
     set source_inst ""
     set position 0
-    foreach flop [lrange $flops $first $last] {
-      lassign $flop domain gate band key name inst
+    set chain_flops [lrange $flops $first $last]
+    set end [expr {[llength $chain_flops] - 1}]
+    if {[regexp {\.meta(\\?\[0\\?\])?$} [lindex $chain_flops $end 4]]} {
+      for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
+        set flop [lindex $chain_flops $other]
+        if {[lindex $flop 0] eq [lindex $chain_flops $end 0] && ![regexp {\.meta} [lindex $flop 4]]} {
+          utl::info FLW 21 "chain $chain ends on [lindex $flop 4] in place of the synchronizer stage [lindex $chain_flops $end 4]"
+          set chain_flops [lreplace $chain_flops $other $other [lindex $chain_flops $end]]
+          set chain_flops [lreplace $chain_flops $end $end $flop]
+          break
+        }
+      }
+    }
+    foreach flop $chain_flops {
+      lassign $flop domain gate band key name inst segment
       if {$source_domain ne "" && $domain ne $source_domain} {
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$position"]
         $latch setLocation {*}[$source_inst getLocation]
