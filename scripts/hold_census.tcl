@@ -178,9 +178,23 @@ proc master_of {pin} {
   return [get_property [get_cells -of_objects $pin] ref_name]
 }
 
+# registers of the level's early input groups, by group
+set early_groups [dict create]
+if {[file exists $::env(FLOW_DIR)/$level/early_groups.tcl]} {
+  source $::env(FLOW_DIR)/$level/early_groups.tcl
+  dict for {name group} [early_scan_segments] {
+    dict set early_groups [string map {\\ {}} $name] $group
+  }
+}
+
 # Registers and memories belong to the first level of their hierarchy, ports to their interface, and the
-# partitions' pins at the top to all four copies together.
+# partitions' pins at the top to all four copies together. A register of an early input group is named with
+# its group.
 proc unit {pin_name master} {
+  set instance [file dirname $pin_name]
+  if {[dict exists $::early_groups $instance]} {
+    return "[lindex [split $instance .] 0] [dict get $::early_groups $instance] group"
+  }
   if {$master eq "port"} {
     if {[regexp {^([a-z]+[0-9]*)_} $pin_name -> interface]} {
       return "${interface}_* ports"

@@ -168,7 +168,7 @@ proc balance_branches {clock_name partition_pins internal} {
 # a buffer gets a chain of clock buffers at its input, as high in the tree as it can go. Subtrees above a
 # clock gate or a partition's clock pin are left alone; those follow their own balancing. Both clocks are
 # padded up to the partitions' mean.
-proc balance_pad {clock_name target buffer_master buffer_delay} {
+proc balance_pad {clock_name target buffer_master buffer_delay {skip {}}} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   report_checks -path_delay min_max -group_path_count 1 > /dev/null
@@ -184,7 +184,8 @@ proc balance_pad {clock_name target buffer_master buffer_delay} {
     if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name} {
       continue
     }
-    set hold_still [expr {[string match ICG* [$master getName]] || [$master getName] eq "egress_port"}]
+    set hold_still [expr {[string match ICG* [$master getName]] || [$master getName] eq "egress_port"
+      || [dict exists $skip [$inst getName]]}]
     set arrival [balance_rise_arrival $pin]
     set child ""
     set iterm $sink

@@ -83,7 +83,7 @@ proc trim_location {iterm} {
   return [list $x $y]
 }
 
-proc trim_clock_skew {clock_name spread} {
+proc trim_clock_skew {clock_name spread budget} {
   global block corner hardened_blocks
   set units [$block getDbUnitsPerMicron]
   report_checks -path_delay min_max -group_path_count 1 > /dev/null
@@ -122,6 +122,10 @@ proc trim_clock_skew {clock_name spread} {
       dict lappend leaves [$leaf getName] $name
     }
   }
+
+  # Flat timing takes the skew across levels over the top's own registers too, and the early input groups sit
+  # near the bottom of the window: the latest register may lie no further than the budget after the earliest.
+  set high [expr {min($high, [tcl::mathfunc::min {*}[dict values $arrival]] + $budget)}]
   set values [dict values $arrival]
   utl::info FLW 191 [format "%s: partitions' registers %.1f to %.1f ps, the top's %.1f to %.1f ps, window %.1f to %.1f ps" \
     $clock_name [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] [tcl::mathfunc::min {*}$values] \
@@ -300,4 +304,4 @@ proc trim_clock_skew {clock_name spread} {
     $clock_name $moved [dict size $removed] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside]
 }
 
-trim_clock_skew clk_1g 80
+trim_clock_skew clk_1g 80 90

@@ -171,10 +171,91 @@ utl::info FLW 74 "partition clock latency from its view: $internal_latency ps"
 estimate_parasitics -placement
 lassign [balance_branches clk_1g $partition_clock_pins $internal_latency] target taken
 utl::info FLW 75 "$taken delay buffers taken out of the clk_1g tree"
-set padded [balance_pad clk_1g $target [[ord::get_db] findMaster $clock_buffer] 24.5]
+# Input groups go onto early subtrees (early_tree.tcl). Flat timing takes clk_1g's skew across levels over every
+# register of both levels, so the groups may lead only as far as the latest register of either level allows: the
+# groups are built early, the rest of the tree is padded as before, and the groups are then trimmed to the
+# latest arrival less the skew budget and a margin for routing.
+source $::env(FLOW_DIR)/banteng/early_tree.tcl
+set groups [early_register_groups]
+set skip [dict create]
+dict for {group entry} $groups {
+  lassign $entry clock_port capture first
+  utl::info FLW 203 "$group group on $clock_port: [llength $capture] capture registers, [llength $first] registers behind them"
+  foreach name [concat $capture $first] {
+    dict set skip $name 1
+  }
+}
+
+estimate_parasitics -placement
+report_checks -path_delay min_max -group_path_count 1 > /dev/null
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set built [dict create]
+dict for {group entry} $groups {
+  lassign $entry clock_port capture first
+  dict set built $group [early_subtree $group [concat $capture $first] [expr {$target - 0.7 * $skew_across_levels}] \
+    $buffer_master $buffer_master 24.5 38.0 20 120]
+}
+utl::info FLW 205 "[early_remove_idle_buffers] clock buffers left without loads removed"
+
+# The rest is padded with the groups' subtrees held still, up to the partitions' latest registers less half a
+# pad rather than to their mean: the skew across levels is set by the latest register of either level, and the
+# groups' lead by the top's mean.
+set partition_latest [expr {[tcl::mathfunc::max {*}[lmap pin $partition_clock_pins {balance_rise_arrival $pin}]] + $internal_latency + 20.0}]
+set rest_target [expr {$partition_latest - 12.0}]
+utl::info FLW 212 [format "the rest of the top padded to %.1f ps, against the partitions' mean of %.1f ps" $rest_target $target]
+set padded [balance_pad clk_1g $rest_target $buffer_master 24.5 $skip]
 utl::info FLW 78 "$padded clock buffers put ahead of early clk_1g subtrees"
 
 # In shift mode one tester clock drives clk_1g and clk_reg, and the register bridge's crossings are timed
 # between them. clk_reg is padded up to clk_1g's target, so that the tree meets their hold and buffers don't.
-set padded [balance_pad clk_reg $target [[ord::get_db] findMaster $clock_buffer] 24.5]
+set padded [balance_pad clk_reg $rest_target $buffer_master 24.5 $skip]
 utl::info FLW 78 "$padded clock buffers put ahead of early clk_reg subtrees"
+
+# each clock's latest register outside the groups, the partitions' own for clk_1g
+estimate_parasitics -placement
+report_checks -path_delay min_max -group_path_count 1 > /dev/null
+set latest [dict create clk_1g $partition_latest]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[llength $clocks] != 1 || [[$inst getMaster] isBlock] || [dict exists $skip [$inst getName]]} {
+    continue
+  }
+  set clock_name [get_name [lindex $clocks 0]]
+  set arrival [balance_rise_arrival $pin]
+  if {![dict exists $latest $clock_name] || $arrival > [dict get $latest $clock_name]} {
+    dict set latest $clock_name $arrival
+  }
+}
+dict for {group leaves} $built {
+  set clock_port [lindex [dict get $groups $group] 0]
+  set earliest [expr {[dict get $latest $clock_port] - $skew_across_levels + $early_margin_skew}]
+  utl::info FLW 204 [format "%s group: latest %s register outside the groups at %.1f ps, group registers from %.1f ps" \
+    $group $clock_port [dict get $latest $clock_port] $earliest]
+  foreach pass {1 2} {
+    lassign [early_trim $group $leaves $earliest $buffer_master 24.5] leaves changed
+    utl::info FLW 206 "$group group, trim pass $pass: $changed pad buffers added or removed"
+    estimate_parasitics -placement
+    report_checks -path_delay min_max -group_path_count 1 > /dev/null
+  }
+  dict set built $group $leaves
+}
+
+# the reference register is taken again, and each group's lead checked against it
+estimate_parasitics -placement
+report_checks -path_delay min_max -group_path_count 1 > /dev/null
+dict for {group entry} $groups {
+  lassign $entry clock_port capture first
+  set reference [lindex [at_mean_arrival $clock_port] end]
+  set reference_arrival [balance_rise_arrival $reference]
+  set arrivals [lmap name [concat $capture $first] {balance_rise_arrival [get_pins $name/CLK]}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set message [format "%s group: %d registers at %.1f to %.1f ps, mean %.1f, reference %s at %.1f ps, lead %.1f ps against %.1f" \
+    $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+    [get_full_name $reference] $reference_arrival [expr {$reference_arrival - $mean}] [dict get $early_lead $corner]]
+  if {$reference_arrival - $mean < [dict get $early_lead $corner]} {
+    utl::warn FLW 207 $message
+  } else {
+    utl::info FLW 207 $message
+  }
+}

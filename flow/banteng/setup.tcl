@@ -27,3 +27,4 @@ set transmit_strip 2.7
 set west_channel 10.0
 set band_minimum 10.0
 set macro_column 56.0
+set reference_with_wires 1

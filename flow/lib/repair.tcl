@@ -5,8 +5,15 @@ set stage $::env(STAGE)
 
 read_db $build_dir/$::env(INPUT).odb
 
-# port budgets now follow the built tree
+# Port budgets now follow the built tree. Where the level asks for it, the reference register is taken with the
+# wires estimated, as sign-off takes it with the extracted ones: without them, the top's repair chose an early
+# group's register as the reference and padded 205 fabric inputs that sign-off's reference passes.
 set ::clock_tree_built 1
+if {[info exists reference_with_wires] && $reference_with_wires} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 read_constraints constraints/$level.$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
