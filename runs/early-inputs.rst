@@ -162,7 +162,8 @@ Hold buffers inserted by the repair sessions:
      - 1,780
      - 976
 
-The failing hold endpoints at the tree stage (placement parasitics, SS) fall from 219 fabric, 64 time-of-day and 46
-register inputs in release 1.1's placement to 67, 15 and 44, each by about 10 to 20 ps, where they were 45 to 73 ps.
+The failing hold endpoints at the tree stage (placement parasitics, SS, the reference taken with the wires) fall from
+221 fabric, 64 time-of-day and 47 register inputs on release 1.1's tree, missing by up to 54.4, 51.8 and 34.4 ps, to
+67, 15 and 44, missing by up to 10.4, 18.7 and 17.5 ps.
 Behind the groups, 16 endpoints of the header builder fed by the fabric group's second-stage registers miss by up to
 12.7 ps at FF. The ECO sessions, the routed figures and the hold census of the full run are in the outline record.

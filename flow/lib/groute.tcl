@@ -25,7 +25,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 global_route -start_incremental
 buffer_bare_inputs BUFx4_ASAP7_75t_R
 buffer_bare_outputs BUFx4_ASAP7_75t_R
-detailed_placement
+
+# A level may let legalisation move cells further than the default. On a 110,000 um2 top, repair on the routes
+# buffered 561 nets, and 31 cells found no site near the transmit pins and the memory column (DPL-0036).
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $build_dir/groute_incremental_congestion.rpt
 check_placement
 global_connect
