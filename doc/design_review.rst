@@ -239,3 +239,58 @@ Second reading
        part of neither ``make ci`` nor ``make signoff`` and was not run on the release 1.0 database, whose column is
        56 um wide. In release 1.0 the sign-off's macros check passes, and the top routes with no overflow and 0
        violations (DR-11).
+
+Third reading: area recovery
+----------------------------
+
+The plan's subsection on area recovery after release 1.1 was read against the requirements and the release 1.1
+figures. The findings and their results so far follow. No release has been built with these changes yet; the
+results are those of the trials in runs/early-inputs.rst and runs/banteng-outline.rst (fourth attempt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 28 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18 (minor)
+     - Read as written, the plan put the packet-number memory (16.72 x 21.6 um) in a band of about 9 um and the
+       register files in the channels, so a trial would fail at macro placement.
+     - The memories stay in the one column between ports 1 and 2, and the floorplan checks the column's width with
+       its halos against the widest memory before anything is placed.
+     - FLW-32 and FLW-33 of the floorplan stage at every size tried. At 100,000 um2 with 2 um halos the column of
+       18.00 um stops the floorplan (FLW-33); with 1.08 um halos and a west channel of 6 um it is 25.73 um and
+       placement legalises. The floorplan check does not yet ask for rows beside the stack, only for the fit.
+   * - DR-19 (serious)
+     - Capture registers clocked at the reference register's arrival still need hold delay, since the derates on
+       both clock paths, the uncertainty and the hold time exceed the pin-to-flop delay.
+     - The lead is derived at each corner, the reference is taken again after the move, and the groups stay inside
+       the window that the skew across levels leaves.
+     - runs/early-inputs.rst derives 26.6 ps at FF and 19.9 ps at SS for the fabric inputs (42 ps at SS for the
+       tree). Flat timing takes the skew across levels over the top's own registers too, so the window is set by the
+       latest register of either level, not by the partitions alone as the plan said. On the released floorplan the
+       tree stage reached 42.6 ps for the fabric group and 39.3 ps for the time-of-day group; the register group,
+       312 of clk_reg's 413 registers, leads by 12.7 ps.
+   * - DR-20 (serious)
+     - Moving only the capture registers moves the hold delay to the next stage.
+     - Each group's capture registers move with the registers they feed directly (two stages inside the
+       time-of-day counter), and hold is counted on both sides.
+     - The hold census names the groups' classes. At the tree stage on the released floorplan, 16 header-builder
+       endpoints behind the fabric group miss hold by up to 12.7 ps at FF; the time-of-day counter's own registers,
+       63 of which missed by up to 30 ps with one stage, pass with two.
+   * - DR-21 (minor)
+     - Scan links between early and late registers need shift hold buffers.
+     - Each group is stitched as one run of one chain, entered and left once, and the stitcher stops if a group
+       would span two chains (FLW-22). No chain ends on a synchronizer's first stage.
+     - The chain files of every trial: the fabric and time-of-day groups are the first 866 flops of chain 0, the
+       register group 312 flops of chain 3. FLW-22 was seen to stop a stitch whose one label spanned all four
+       chains. The synchronizer rule has not fired in any trial, so it is untested.
+   * - DR-22 (minor)
+     - A size judged at global route could end with negative slack after routing.
+     - A size is accepted only when it closes through detailed routing and the ECO, with the next larger size
+       built beside it.
+     - runs/banteng-outline.rst, fourth attempt. No size below 117,756 um2 has closed: 110,000 um2 routed
+       globally without overflow but its route stage ran past its limit in the repair and legalisation that follow,
+       and 105,000, 102,500 and 100,000 um2 did not finish global routing. The flow keeps the released outline.

@@ -137,3 +137,207 @@ Its worst setup path at placement, the header builder's word select over about 2
 
 The attempts ran on the netlist before the register names were kept (74,318-cell partition abstract of the
 clean-checkout run, 101.736 x 207.09 um) and with the top's tree and repair not run, except for the probe.
+
+Fourth attempt: early input groups and smaller outlines
+=======================================================
+
+The fourth attempt came with two levers that the first three did not have. The top's input groups now sit on
+early subtrees (runs/early-inputs.rst), which takes the repair sessions' hold buffers from 1,780 to 976 on the
+released floorplan. The floorplan takes an area limit (``die_area_limit`` in flow/banteng/setup.tcl), builds the
+largest 2:1 outline within it, stands ports 2 and 3 from the east edge and gives the memory column what width is
+left, checked against the widest memory and its halos before anything is placed (FLW-32 and FLW-33). Each size ran
+in its own checkout and build folder, seeded with the release 1.1 partition and the top's netlist, at three threads.
+
+Sizes
+-----
+
+Nets per cut are the maximum and mean over cuts every 20 um through the band (``scripts/band_crossings.tcl``).
+Overflow is the router's total over M2 to M7 with the flow's adjustment of 0.25, after 0 and 10 congestion
+iterations. Hold buffers are those of the five repair sessions (SS, FF, shift FF, shift SS, SS). Timing is clk_1g
+setup at SS. The 110,000 and 105,000 um2 trials ran an earlier form of the tree stage, which padded the rest of the
+tree to the partitions' mean: their groups led the reference by 22 to 27 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die (um2)
+     - Band, column (um)
+     - Utilization
+     - Stage
+     - Nets per cut
+     - Overflow 0 / 10
+     - Hold buffers
+     - Timing
+     - Run
+   * - 117,756
+     - 31.05, 56.02
+     - 14.7%
+     - placed
+     - 701 / 352
+     - 6,331 / 12
+     - -
+     - +37.3 ps
+     - h1b
+   * - 117,756
+     - 31.05, 56.02
+     - 14.7%
+     - tree and repair
+     - -
+     - -
+     - 248 / 645 / 83 / 0 / 0
+     - see below
+     - t117
+   * - 110,000
+     - 22.68, 39.60
+     - 19.6% (20.7% placed)
+     - placed
+     - 850 / 351
+     - 9,729 / 491
+     - -
+     - +5.9 ps
+     - h1x110n
+   * - 110,000
+     - 22.68, 39.60
+     - 19.6%
+     - tree and repair
+     - 918 / 370
+     - 10,050 / 402
+     - 444 / 942 / 98 / 0 / 0
+     - -
+     - t110
+   * - 105,000
+     - 17.28, 28.80
+     - 24.7%
+     - tree and repair
+     - 915 / 433
+     - 15,804 / 9,515
+     - 353 / 924 / 70 / 0 / 0
+     - -
+     - t105
+   * - 102,500
+     - 14.58, 31.10
+     - 28.4% (30.4% placed)
+     - tree and repair
+     - 743 / 374
+     - 37,439 / 25,308
+     - 315 / 647 / 12 / 0 / 0
+     - +24.6 ps
+     - p102
+   * - 100,000
+     - 11.88, 25.73
+     - 33.3% (35.1% placed)
+     - placed
+     - 663 / 358
+     - 23,617 / 15,544
+     - -
+     - +61.9 ps
+     - p100b
+   * - 100,000
+     - 11.88, 25.73
+     - 33.3%
+     - tree and repair
+     - 693 / 372
+     - 30,546 / 21,640
+     - 414 / 914 / 326 / 0 / 0
+     - +20.7 ps
+     - p100b
+   * - 95,000
+     - 6.21, 19.25
+     - 51.9%
+     - floorplan
+     - -
+     - -
+     - -
+     - not placed
+     - h1x95
+
+The flow's own global route (``groute-banteng``, 100 congestion iterations) cleared its overflow at 110,000 um2
+in 16 minutes, against 2 minutes at 117,756 um2. At 105,000 um2 and 100,000 um2 it ran into its limit of
+3,600 s. 102,500 um2 was stopped after an hour. The record of the 100,000 um2 probe of the first attempts (99,011
+at 0 iterations after repair) fell to 30,546 with the early groups and the settings below, which is still three
+times the 110,000 um2 figure.
+
+110,000 um2 after global route
+------------------------------
+
+The route's repair at 110,000 um2 found 407 slew and 433 long-wire violations on the routed nets, against 236 and
+266 on the present outline, and buffered 561 nets with 1,622 buffers. Legalisation then found no site for 31 of
+them, four transmit port buffers of port 1 among them (DPL-0036). Run again from the same repaired database with
+legalisation given a reach of 120 um across and 60 um up, the stage routed globally again in 15 minutes and then ran
+into its limit of 3,600 s before the incremental route after legalisation ended. That setting is not in the flow.
+110,000 um2 is therefore the smallest size that routes globally after the tree and repair, but it has not been
+through detailed routing or the ECO, and by the acceptance rule it is not accepted.
+
+What limits the smaller sizes
+-----------------------------
+
+At 100,000 um2 the committed settings failed legalisation on 187 cells: 139 of them lay on the memory stack and 36
+over ports 1 and 2, nearly all buffers that global placement's repair put on the memories' pin nets. With a 21.74
+um column, the rows beside the 16.72 um stack are 0.35 um wide on each side. A west channel of 6 um in place of 10
+um gives the column 25.73 um, about 2.3 um of rows on each side of the stack, and the channel still holds about 219
+vertical tracks for about 160 register and scan nets. Global placement then still diverged at a density of 0.45,
+whose padded cells need about 97% of the band's rows; at 0.60 it converged, and the placed wire length fell from
+312 to 257 (arbitrary units of the placer) with clk_1g at +61.9 ps.
+
+What stops 100,000 um2 is the band's horizontal capacity at the memory column. The band's M2, M4 and M6 tracks
+number 743 there, 672 clear of the supply straps and 504 after the flow's adjustment, with 114 more in the
+transmit strip. After repair, 691 nets cross the column's centre line. Traced back through buffers, the largest
+sources are 138 nets of the fabric pins, which stand at x = 195 to 251 um right over the column, 103 of the lookup
+(read data leaves both sides of the stack), 99 of the time bus and 82 of the header builder. 86 to 92% of the
+crossing nets join only the top's own cells. At 102,500 um2 the band gains about 120 tracks, but the worst cut moved
+to x = 201 um with 743 nets, and the overflow after repair rose. The congestion maps of both after repair are
+``runs/outline/attempt_4/congestion_100k_after_repair.png`` and ``congestion_102k_after_repair.png``.
+
+At 95,000 um2 the band's rows hold about 2,218 um2, and the units that have to stand in the band need about 3,173
+um2 at 80% density, so this row of partitions cannot reach the goal. The earlier attempts' placements reached
+52% only by filling the band end to end.
+
+Regions
+-------
+
+The plan held the band's units in regions derived from the pins and macros: fabric ingress and the time-of-day
+counter under their pins, the lookup beside the memory column, the header builder and dispatch over the partitions
+they feed and the register unit at the west end (``runs/outline/attempt_4/regions.tcl``, used only to steer
+global placement). Every measure got worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die (um2)
+     - Regions
+     - Nets per cut
+     - Overflow 0 / 10
+     - Placed timing
+   * - 117,756
+     - none
+     - 701 / 352
+     - 6,331 / 12
+     - +37.3 ps
+   * - 117,756
+     - lookup reaching down the column
+     - 1,757 / 998
+     - 90,606 / 85,713
+     - -294.9 ps, 1,308 endpoints
+   * - 110,000
+     - none
+     - 850 / 351
+     - 9,729 / 491
+     - +5.9 ps
+   * - 110,000
+     - lookup kept in the band
+     - 1,809 / 760
+     - 97,648 / 89,612
+     - -245.9 ps, 25 endpoints
+   * - 105,000
+     - lookup kept in the band
+     - 1,296 / 685
+     - 124,396 / 123,993
+     - -258.8 ps, 104 endpoints
+
+Without regions the placer already keeps each unit together by its connections at these sizes
+(``placed_117k.png`` and ``placed_110k.png``): fabric ingress under its pins, the lookup down the column and the
+register unit centre-west. The spread along the whole band that the first attempts saw came from filling a 9 um
+band. The register unit fenced at the west end stretched its nets to the lookup, the memories, the time-of-day
+counter and the configuration bus across ports 0 and 1, about 141 memory-write nets to the column alone, and
+repair after placement then found 1,924 slew violations and added 4,182 buffers, against 69 and 107 without
+regions. The flow therefore uses no regions.
