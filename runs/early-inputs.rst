@@ -167,3 +167,40 @@ The failing hold endpoints at the tree stage (placement parasitics, SS, the refe
 67, 15 and 44, missing by up to 10.4, 18.7 and 17.5 ps.
 Behind the groups, 16 endpoints of the header builder fed by the fabric group's second-stage registers miss by up to
 12.7 ps at FF. The ECO sessions, the routed figures and the hold census of the full run are in the outline record.
+
+Full trial on the present outline
+---------------------------------
+
+Trial t117 took the released floorplan through the committed flow to GDS at ten threads from its routed database on.
+On the routed wires the clock trim found the partitions' registers at 475.6 to 530.6 ps and the top's at 446.9 to
+597.2 ps at SS: the rest of the top, padded at the tree stage to 520 ps, came out of routing up to 63 ps later than
+its estimate. The trim moved 27 late leaf buffers and removed 2 delay buffers, leaving the latest top register at
+572.0 ps, and then delayed eight early subtrees by ten pads so that none starts before 482.0 ps (FLW-198). The lead
+that routing leaves is therefore about 20 ps smaller than the tree stage's, and the ECO's fast session inserted 483
+hold buffers, against 214 in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers
+     - Release 1.1 (attempt 5)
+     - t117
+   * - Repair sessions (SS, FF, shift FF)
+     - 760 / 926 / 94
+     - 248 / 645 / 83
+   * - ECO sessions (SS, FF, shift FF, last FF, last shift FF)
+     - 18 / 214 / 12 / 13 / 2 (plus 117 FF cells in the same sessions)
+     - 55 / 483 / 22 / 74 / 5
+   * - In the final database
+     - 2,156
+     - 1,745
+
+The flow's final report read clk_1g setup +3.1 ps and hold +12.0 ps at SS. The top's sign-off run then passed
+design, size, placement, structure, grid, parasitics, electrical, crossings, slack (hold +4.1 ps at FF in func and
++3.7 ps in shift), corners, bench, equiv, routing, constrained, exceptions, power, sdc, coverage, macros, rtl,
+gatesim, ir and lvs, and failed clocks: clock-pin slew of 92.4 ps at TT against 60 on 11 of 4,019 pins, all on the
+register group's leaf net ``early_reg_leaf_5_net``, whose 19 registers spread over 67 by 67 um. The clustering
+had cut leaves by count alone. drc, antenna and mutants were stopped to free the machine, and flat timing, clock
+skew and the census were not run on this trial.
+
+Leaves are now cut to a span of at most 30 um as well. Trial t117d repeats t117 from its placement with that change.

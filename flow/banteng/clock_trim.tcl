@@ -293,6 +293,60 @@ proc trim_clock_skew {clock_name spread budget} {
     }
   }
 
+  # The input groups' early subtrees are delayed at their roots where the top's latest registers, as the routed
+  # wires left them, would spread the level over more than the budget.
+  set floor [expr {max([tcl::mathfunc::max {*}[dict values $arrival]], [tcl::mathfunc::max {*}$highs]) - $budget}]
+  set pad_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![string match early_* [$inst getName]]} continue
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [trim_driver [$input getNet]]
+    if {$driver ne "" && [string match early_* [$driver getName]]} continue
+    set sinks {}
+    set queue [list [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]]
+    while {[llength $queue] > 0} {
+      set output [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $arrival [$iterm getName]]} {
+          lappend sinks [$iterm getName]
+        } elseif {[trim_repeater [[$load getMaster] getName]]} {
+          lappend queue [$load findITerm Y]
+        } elseif {[string match ICG* [[$load getMaster] getName]]} {
+          lappend queue [$load findITerm GCLK]
+        }
+      }
+    }
+    if {[llength $sinks] == 0} continue
+    set first [tcl::mathfunc::min {*}[lmap sink $sinks {dict get $arrival $sink}]]
+    if {$first >= $floor} continue
+    set count [expr {int(ceil(($floor - $first) / 24.5))}]
+    set net [$input getNet]
+    $input disconnect
+    for {set step 0} {$step < $count} {incr step} {
+      set pad [odb::dbInst_create $block $pad_master [$inst getName]_late_$step]
+      $pad setLocation {*}[$inst getLocation]
+      $pad setPlacementStatus PLACED
+      [$pad findITerm A] connect $net
+      set net [odb::dbNet_create $block [$inst getName]_late_${step}_net]
+      $net setSigType CLOCK
+      [$pad findITerm Y] connect $net
+    }
+    $input connect $net
+    foreach sink $sinks {
+      dict set arrival $sink [expr {[dict get $arrival $sink] + $count * 24.5}]
+    }
+    incr delayed $count
+    utl::info FLW 198 [format "%s: %d registers from %.1f ps, %d pads to reach %.1f ps" [$inst getName] [llength $sinks] \
+      $first $count $floor]
+  }
+  utl::info FLW 199 "$delayed pads ahead of early subtrees"
+
   set values [dict values $arrival]
   set outside 0
   foreach value $values {

@@ -61,17 +61,21 @@ proc early_free_nets {candidates} {
   return $candidates
 }
 
-# halves along the longer side until each cluster has at most size sinks
-proc early_clusters {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Halves along the longer side until each cluster has at most size sinks within span (half-perimeter, in
+# database units).
+proc early_clusters {sinks size {span 1e12}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [early_clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [early_clusters [lrange $sorted $half end] $size]]
+  return [concat [early_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [early_clusters [lrange $sorted $half end] $size $span]]
 }
 
 proc early_remove_idle_buffers {} {
@@ -169,7 +173,9 @@ proc early_subtree {group names target buffer_master pad_master pad_delay level_
     set candidates [early_free_nets $candidates]
 
     set nodes {}
-    foreach cluster [early_clusters $sinks $cluster_size] {
+    # Cut by count alone, a leaf of the register group took 19 registers over 67 by 67 um, and their clock-pin
+    # slew reached 92.4 ps at TT against 60. Leaves span at most 30 um.
+    foreach cluster [early_clusters $sinks $cluster_size 30000] {
       lassign [early_centre $cluster] x y
       set leaf [early_buffer early_${group}_leaf_$index $buffer_master $x $y]
       foreach sink $cluster {
