@@ -686,3 +686,47 @@ Runs
      - 0 (route)
      - die 117,756
      - release-1.1.rst
+   * - t117, early input groups on the released floorplan
+     - d09db63
+     - banteng
+     - final; sign-off without drc, antenna and mutants (clocks fail: clock-pin slew 92.4 ps on 11 pins)
+     - +3.1 (SS, flow)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - early-inputs.rst
+   * - t110, 110,000 um2 outline
+     - 6770521 and the tree stage before d09db63
+     - banteng
+     - tree and repair; global route without overflow, then the route stage's legalisation failed (31 cells)
+     - 
+     - 
+     - 
+     - 402 (10 iterations, equal effort)
+     - 
+     - die 110,000
+     - banteng-outline.rst
+   * - t105, 105,000 um2 outline
+     - 6770521 and the tree stage before d09db63
+     - banteng
+     - tree and repair; global route stopped at its 3,600 s limit
+     - 
+     - 
+     - 
+     - 9,515 (10 iterations, equal effort)
+     - 
+     - die 105,000
+     - banteng-outline.rst
+   * - p100b, 100,000 um2 outline (west channel 6 um, halo 1.08 um, density 0.60)
+     - 6770521 and the tree stage before d09db63
+     - banteng
+     - tree and repair; global route stopped at its 3,600 s limit
+     - +20.7 (SS, repair)
+     - 0
+     - 
+     - 21,640 (10 iterations, equal effort)
+     - 
+     - die 100,000
+     - banteng-outline.rst

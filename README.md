@@ -98,6 +98,11 @@ Open:
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route, and the top's
   utilization (17.3%), which follows it. Both have rows in signoff/pending, and `make signoff` ends with exit 2
   on the utilization check.
+- Area recovery after release 1.1 (not yet released). The top's fabric, time-of-day and register input groups sit
+  on early subtrees and their own scan runs (runs/early-inputs.rst), and the floorplan takes a die area limit. On
+  the present outline a full trial kept 1,745 hold buffers against 2,156; it failed the clock-pin slew on one
+  register-group leaf, which the flow now cuts by span as well. No outline below 117,756 um2 has closed: 110,000
+  um2 routes globally after the tree and repair, smaller ones do not (runs/banteng-outline.rst, fourth attempt).
 - The top's own place-and-route and sign-off read the partitions' maximum views only, so hold at partition outputs
   is judged there on the latest arrivals. Flat timing at FF, which passes, covers these paths.
 
@@ -118,6 +123,7 @@ Open:
 | `make scan-shift-LEVEL`, `four-state-LEVEL`, `flat-timing`, `clock-skew`, `utilization`, `idle-power-ratio`, `ir-sum`, `stamp-latency` | The project's own checks one by one; each has a `-fails` target that must reject a planted bad input |
 | `make stamp-offset` | The stamp offset at the ports by STA on both final netlists at SS, TT and FF (a figure without a limit) |
 | `make check-floorplan-egress_port` | Holds the placed partition to the floorplan and scan targets |
+| `DATABASE=FILE openroad -exit scripts/band_crossings.tcl` | Counts the nets crossing cuts through the top's band and routes it globally at equal effort (0 and 10 congestion iterations, `ITERATIONS`), for outline trials set by `die_area_limit` in flow/banteng/setup.tcl |
 | `make picture-egress_port`, `picture-final-LEVEL` | Renders doc/images/egress_port_placed.png, or the finished level's layout to doc/images/LEVEL_final.png |
 | `make eco-LEVEL` | Slew and hold repair on the routed database with extracted parasitics, one session for each corner and mode, then setup at SS and a detailed route; a session at SS then puts buffers beside partition inputs over 75 ps and halfway along nets near the slew limit, and routes again if it changed anything; part of the chain between `droute-LEVEL` and `final-LEVEL` (runs/hold-eco.rst, runs/clock-port-fixes.rst, runs/eco-slew-trials.rst) |
 
