@@ -204,3 +204,19 @@ had cut leaves by count alone. drc, antenna and mutants were stopped to free the
 skew and the census were not run on this trial.
 
 Leaves are now cut to a span of at most 30 um as well. Trial t117d repeats t117 from its placement with that change.
+
+State of the flow
+-----------------
+
+Neither full trial has passed the top's sign-off and own checks, so the groups are off in the flow
+(``early_input_groups`` is empty in flow/banteng/setup.tcl, and the repair sessions keep their reference as before).
+With them off, the tree stage on release 1.1's placement gives the same log as release 1.1's, line for line (every
+delay buffer taken, pad and move). The trials set ``early_input_groups {fab clk_1g 1 tod clk_1g 2 reg clk_reg 1}``
+and ``reference_with_wires 1``.
+
+Trial t117d, begun from t117's placement with the span rule, repaired hold with 156, 612 and 96 buffers at SS, FF
+and shift FF. On its routed wires the clock trim found the partitions at 475.7 to 523.0 ps and the top at 438.6 to
+578.0 ps, moved 34 late leaves and delayed nine early subtrees by 17 pads to start at 488.0 ps, which leaves the
+top's latest register 90 ps after the groups and at most 102 ps after the partitions' earliest by its estimate. The
+routed rest of the top, not the groups, sets the limit: its latest registers lie 50 to 60 ps after the tree stage's
+estimate. Tightening that tail is the next step before the groups can keep their lead after routing.

@@ -125,7 +125,9 @@ proc trim_clock_skew {clock_name spread budget} {
 
   # Flat timing takes the skew across levels over the top's own registers too, and the early input groups sit
   # near the bottom of the window: the latest register may lie no further than the budget after the earliest.
-  set high [expr {min($high, [tcl::mathfunc::min {*}[dict values $arrival]] + $budget)}]
+  if {[llength $::early_input_groups]} {
+    set high [expr {min($high, [tcl::mathfunc::min {*}[dict values $arrival]] + $budget)}]
+  }
   set values [dict values $arrival]
   utl::info FLW 191 [format "%s: partitions' registers %.1f to %.1f ps, the top's %.1f to %.1f ps, window %.1f to %.1f ps" \
     $clock_name [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] [tcl::mathfunc::min {*}$values] \

@@ -201,7 +201,7 @@ utl::info FLW 205 "[early_remove_idle_buffers] clock buffers left without loads 
 # pad rather than to their mean: the skew across levels is set by the latest register of either level, and the
 # groups' lead by the top's mean.
 set partition_latest [expr {[tcl::mathfunc::max {*}[lmap pin $partition_clock_pins {balance_rise_arrival $pin}]] + $internal_latency + 20.0}]
-set rest_target [expr {$partition_latest - 12.0}]
+set rest_target [expr {[llength $early_input_groups] ? $partition_latest - 12.0 : $target}]
 utl::info FLW 212 [format "the rest of the top padded to %.1f ps, against the partitions' mean of %.1f ps" $rest_target $target]
 set padded [balance_pad clk_1g $rest_target $buffer_master 24.5 $skip]
 utl::info FLW 78 "$padded clock buffers put ahead of early clk_1g subtrees"

@@ -1,10 +1,5 @@
 source $::env(FLOW_DIR)/lib/scan.tcl
 
-# Port prefix, clock and register stages of each input group whose registers go onto an early subtree. Stages
-# past the first stay inside the capture registers' unit: behind the time-of-day counter's first stage, 63 of the
-# counter's own registers missed hold by up to 30 ps at FF.
-set early_input_groups {fab clk_1g 1 tod clk_1g 2 reg clk_reg 1}
-
 # registers whose D pin a net reaches through combinational cells
 proc cone_registers {nets} {
   set seen [dict create]

@@ -27,4 +27,8 @@ set transmit_strip 2.7
 set west_channel 10.0
 set band_minimum 10.0
 set macro_column 56.0
-set reference_with_wires 1
+
+# Input groups on early subtrees, as port prefix, clock and register stages (runs/early-inputs.rst). Stages past the
+# first stay inside the capture registers' unit. The groups are off until a full run with them passes sign-off;
+# the trials set {fab clk_1g 1 tod clk_1g 2 reg clk_reg 1} and reference_with_wires 1.
+set early_input_groups {}

@@ -101,7 +101,8 @@ Open:
 - Area recovery after release 1.1 (not yet released). The top's fabric, time-of-day and register input groups sit
   on early subtrees and their own scan runs (runs/early-inputs.rst), and the floorplan takes a die area limit. On
   the present outline a full trial kept 1,745 hold buffers against 2,156; it failed the clock-pin slew on one
-  register-group leaf, which the flow now cuts by span as well. No outline below 117,756 um2 has closed: 110,000
+  register-group leaf, which the flow now cuts by span as well. The groups stay off in the flow until a full run with
+  them passes. No outline below 117,756 um2 has closed: 110,000
   um2 routes globally after the tree and repair, smaller ones do not (runs/banteng-outline.rst, fourth attempt).
 - The top's own place-and-route and sign-off read the partitions' maximum views only, so hold at partition outputs
   is judged there on the latest arrivals. Flat timing at FF, which passes, covers these paths.
