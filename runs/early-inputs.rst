@@ -4,7 +4,7 @@ Input groups on early subtrees
 About 1,500 of the top's 2,156 hold buffers in release 1.1 (attempt 5) delay the fabric, time-of-day and register
 inputs. Those inputs have a minimum input delay of 0 after the reference register that the constraints name (the
 register nearest the mean clock arrival of the level), and their capture registers were clocked later than that
-register. The tree stage now puts each input group's capture registers, with the registers that they feed directly,
+register. With ``early_input_groups`` set, the tree stage puts each input group's capture registers, with the registers that they feed directly,
 on a subtree of its own that is clocked earlier than the rest (``flow/banteng/early_tree.tcl``), and the scan
 stitcher keeps each group in one run of a chain.
 
