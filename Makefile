@@ -18,7 +18,7 @@ include flow/signoff_reports.mk
 include flow/handoff.mk
 include flow/census.mk
 
-.PHONY: all bench bench-build model-check model lint ci ci-function ci-flow ci-top ci-formal clean
+.PHONY: all bench bench-build bench-fails model-check model lint ci ci-function ci-flow ci-top ci-formal ci-bench clean
 
 all: bench
 
@@ -30,11 +30,26 @@ $(BUILD_ROOT)/bench/obj/Vbanteng_tb: $(RTL) $(MACRO_MODELS) $(BENCH)
 	$(VERILATOR) --top-module banteng_tb --Mdir $(BUILD_ROOT)/bench/obj $(MACRO_MODELS) $(RTL) $(BENCH) \
 		> $(BUILD_ROOT)/bench/build.log 2>&1 || (tail -30 $(BUILD_ROOT)/bench/build.log; exit 1)
 
+# every case runs; the target fails if any case fails, crashes, times out or does not end on BENCH PASS
+BENCH_RUNNER := scripts/bench_runs.sh
+
 bench: bench-build
-	for run in $(BENCH_RUNS); do \
-		timeout 300 $(BUILD_ROOT)/bench/obj/Vbanteng_tb +test=$$run +period_ns=1 > $(BUILD_ROOT)/bench/$$run.log 2>&1 || true; \
-		printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD_ROOT)/bench/$$run.log | tail -1)"; \
+	$(BENCH_RUNNER) $(BUILD_ROOT)/bench/obj/Vbanteng_tb $(BUILD_ROOT)/bench $(BENCH_RUNS)
+
+# the runner must pass a case that ends on BENCH PASS, and reject each other way a case can end
+BENCH_STUB := tests/cases/bench_stub.sh
+BENCH_FAILING_CASES := fail crash hang assertion trailing silent
+
+bench-fails:
+	rm -rf $(BUILD_ROOT)/cases/bench
+	$(BENCH_RUNNER) $(BENCH_STUB) $(BUILD_ROOT)/cases/bench/pass pass
+	for case in $(BENCH_FAILING_CASES); do \
+		if BENCH_TIMEOUT=2 $(BENCH_RUNNER) $(BENCH_STUB) $(BUILD_ROOT)/cases/bench/$$case pass $$case; then \
+			echo "the bench runner passed the failing case $$case"; exit 1; \
+		fi; \
 	done
+	! $(BENCH_RUNNER) $(BUILD_ROOT)/cases/bench/no_binary $(BUILD_ROOT)/cases/bench/missing pass
+	echo "bench-fails: every failing case was rejected"
 
 # reference model against published vectors
 model-check:
@@ -80,9 +95,11 @@ clean:
 CI_OUT := $(BUILD_ROOT)/ci
 
 ci:
-	$(MAKE) -j 4 ci-function ci-flow ci-top ci-formal
+	$(MAKE) -j 4 ci-function ci-flow ci-top ci-formal ci-bench
 
 ci-formal: formal-tready-fresh formal-tready-fresh-fails
+
+ci-bench: bench-fails
 
 ci-function:
 	mkdir -p $(CI_OUT)
