@@ -306,8 +306,9 @@ Fabric
 
 - Set ``fab_tuser[74]`` on the first beat of every frame, and give the descriptor on that beat.
 - Send frames of 14 to 1,522 bytes without FCS, with ``fab_tkeep`` contiguous from byte 0.
-- Offer a first beat for port n only while ``fab_port_ready[n]`` is high. A frame for a full partition otherwise waits
-  at the head of the stream and holds up every port.
+- Offer a first beat for port n only at an edge at which ``fab_port_ready[n]`` is sampled high, other than the edge
+  that takes a first beat to port n and the two edges after it, or a frame for a full partition can wait at the head
+  of the stream and hold up every port.
 - Stamp the ingress timestamp from the same time base that drives ``tod_load`` and ``tod_value``.
 - Meet the fabric budgets under "Port budgets".
 

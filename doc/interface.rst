@@ -233,16 +233,19 @@ A frame is the destination address through the end of the payload, without FCS. 
 from byte 0.
 
 - Every frame's first beat has ``fab_tuser[74]`` set. After a core reset, beats are dropped until one with bit 74 set.
-- A frame of fewer than 14 bytes is dropped and counted in ``DROP_RUNT``.
-- A frame longer than 1,522 bytes is cut after byte 1,521, passed on marked for discard and counted in
-  ``DROP_OVERSIZE``. The rest up to ``fab_tlast`` is dropped. The partition discards the cut frame and counts it in
+- A frame of fewer than 14 bytes is a runt and is dropped. A runt is not looked up: it uses no packet number and
+  counts only in ``DROP_RUNT``.
+- A frame longer than 1,522 bytes is cut after byte 1,521, marked for discard and counted in ``DROP_OVERSIZE``. The
+  rest up to ``fab_tlast`` is dropped. A partition that receives a cut frame discards it and counts it in
   ``DISCARDED``.
 - A beat with bit 74 set while a frame is open closes the open frame as cut. The open frame is counted in
-  ``DROP_OVERSIZE``, discarded by its partition and counted there. The new frame is dropped without a count if it
-  arrives before the open frame's ninth header word has been sent, and is otherwise handled as usual.
+  ``DROP_OVERSIZE`` and handled like a cut frame. The new frame is dropped without a count if it arrives before the
+  open frame's ninth header word has been sent, and is otherwise handled as usual.
 - A protected frame whose association is disabled is dropped and counted in ``DROP_DISABLED``. A protected frame whose
   association's next packet number has reached the last value of its cipher suite is dropped and counted in
   ``DROP_PN_EXHAUSTED``. In both cases the packet number is not written.
+- An oversize or cut frame that its lookup drops counts in ``DROP_OVERSIZE`` as well as in ``DROP_DISABLED`` or
+  ``DROP_PN_EXHAUSTED``, and its partition neither receives nor counts it.
 
 ``fab_tready`` comes from a register and can be low in any cycle. While a frame is open it follows the room in the
 two-beat skid buffer. A next first beat is not accepted until the previous frame's context has been
@@ -251,9 +254,11 @@ one 64-bit word a cycle, so a frame's data beats are taken at most every second 
 
 ``fab_port_ready[n]`` comes from a register. It is high when port n's partition has room for a frame of maximum size
 and a queue entry, no frame to port n has started in the last 12 cycles, and no frame to port n is waiting between
-its lookup and its dispatch. A frame for a port whose ``fab_port_ready`` is low is taken, but it waits at the head of
-the stream until that partition has room, and so holds up every port. A fabric that offers a first beat for port n only
-while ``fab_port_ready[n]`` is high never stalls the other ports.
+its lookup and its dispatch. A first beat to port n taken at edge t shows in ``fab_port_ready[n]`` from edge t + 3. A
+frame for a port whose ``fab_port_ready`` is low is taken, but it waits at the head of the stream until that partition
+has room, and so holds up every port. A fabric that offers a first beat for port n only at an edge at which it samples
+``fab_port_ready[n]`` high, other than the edge that takes a first beat to port n and the two edges after it, never
+stalls the other ports.
 
 Transmit rules
 ~~~~~~~~~~~~~~
@@ -477,10 +482,10 @@ The register port is a four-phase handshake on ``clk_reg``:
 
 The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` from raising ``reg_req`` until it sees ``reg_ack``, and raises
 the next request only after it has seen ``reg_ack`` low. One request is handled at a time. A request withdrawn before
-``reg_ack`` rises gets no answer and writes no key word. ``reg_rdata`` is defined only for a read answered without
-``reg_err``. An address outside the map, a read of a key word, a write to ``ID`` or to a ``DROP_*`` counter and a
-refused request are answered with ``reg_err`` and change nothing. A write to a read-only or unused per-port index is
-ignored and answered without ``reg_err``.
+``reg_ack`` rises gets no answer and writes no key word. Any other withdrawn write may still take effect. ``reg_rdata``
+is defined only for a read answered without ``reg_err``. An address outside the map, a read of a key word, a write to
+``ID`` or to a ``DROP_*`` counter and a refused request are answered with ``reg_err`` and change nothing. A write to a
+read-only or unused per-port index is ignored and answered without ``reg_err``.
 
 Register-domain registers are answered on ``clk_reg``. Core-domain registers pass the register bridge, one four-phase
 level handshake on ``clk_1g`` with held address and data. The register unit keeps its own view of the core reset,
@@ -725,7 +730,8 @@ software. Salt and SSCI are used only by XPN.
      - 0
      - Frames discarded by the partition
 
-Other indices read 0 and ignore writes. With ``PORT_CTRL[0]`` clear, no Sync is corrected or counted.
+Other indices read 0 and ignore writes. Bits shown as 0 read 0 and ignore writes. With ``PORT_CTRL[0]`` clear, no Sync
+is corrected or counted.
 
 Frame processing
 ----------------
@@ -802,10 +808,10 @@ counted in ``SYNC_TAGGED``.
 Time-of-day counter
 ~~~~~~~~~~~~~~~~~~~
 
-The counter is 64 bits of 2\ :sup:`-16` ns, 0 after reset. Its value at an edge is the value that registers clocked at
-that edge take from it. ``tod_load`` and ``tod_value`` are registered at the input. If ``tod_load`` is high at edge n,
-the counter's value is ``tod_value`` at edge n + 2. Otherwise its value grows by ``TOD_STEP`` from each edge to the
-next, modulo 2\ :sup:`64`.
+The counter is 64 bits of 2\ :sup:`-16` ns. Its value at an edge is the value that registers clocked at that edge take
+from it. Its value is 0 at edge 5 after ``core_rst_n`` rises. ``tod_load`` and ``tod_value`` are registered at the
+input. If ``tod_load`` is high at edge n, the counter's value is ``tod_value`` at edge n + 2. Otherwise its value grows
+by ``TOD_STEP`` from each edge to the next, modulo 2\ :sup:`64`.
 
 Concurrent requests
 -------------------
@@ -840,9 +846,9 @@ Concurrent requests
      - T is the counter's value at E, loaded or counted. The ingress timestamp is not adjusted for the load. The
        step is not changed by a single load.
    * - ``TOD_STEP`` write and a Sync in flight
-     - The step in the (16 - 4k) term is the difference between consecutive time-bus values that the partition has
-       seen twice in a row when it parses the frame's second data line. A Sync parsed before the new step has passed
-       the time bus in this way uses the old step.
+     - The step in the (16 - 4k) term is the difference, modulo 2\ :sup:`32`, between consecutive time-bus values
+       that the partition has seen twice in a row when it parses the frame's second data line. A Sync parsed before
+       the new step has passed the time bus in this way uses the old step.
    * - ``SCI_LO``, ``SCI_HI``, ``DEPART_OFFSET`` or ``PORT_CTRL`` write and a frame
      - The SCI is taken when the frame's header is parsed, the other settings when its second data line is parsed.
        A frame parsed earlier keeps the old values.
@@ -859,9 +865,10 @@ Concurrent requests
    * - Any access while the register domain is in reset
      - ``reg_ack`` is low and no request is served. Traffic is not affected.
    * - ``reg_rst_n`` asserted during a transfer
-     - The request gets no answer and writes no key word. The core completes a request that it has taken and drops
-       the answer, then both sides of the bridge return to idle. A request still held high when the reset ends is
-       served again from the start. A write that reached the core may thus take effect twice, with the same result.
+     - A request not answered before the register domain is reset, at the edge given under "Resets", gets no answer
+       and writes no key word. The core completes a request that it has taken and drops the answer, then both sides
+       of the bridge return to idle. A request still held high when the reset ends is served again from the start.
+       A write that reached the core may thus take effect twice, with the same result.
    * - ``core_rst_n`` asserted during a transfer
      - The register unit answers the request with ``reg_err``, unless the core's answer was already on its way as
        stated under "Register port", and both sides return to idle. A request refused this way may have taken effect
@@ -940,6 +947,9 @@ Edges are ``clk_1g`` edges after ``core_rst_n`` falls. The top's synchronous res
 is discarded. The partitions' ``clk_1g`` domains are reset from edge 6, the ``clk_500`` domains from edge 8 or 9, and
 the ``clk_250`` domains from edge 12 to 15, depending on the divider phase. ``txN_tvalid`` is low after edge 15 at the
 latest, and a frame in progress is cut there. ``txN_clk`` keeps running through the reset.
+
+The register domain is reset from the third ``clk_reg`` edge after ``reg_rst_n`` falls. A request answered before that
+edge is complete.
 
 A reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~

@@ -101,9 +101,14 @@ the edges that end counts 0 and 2. ``tx_clk`` is ``clk_250`` taken to the output
 ``txN_clk`` is defined as a divide by 4 of ``clk_1g`` on its port.
 
 The divided clocks are synchronous to ``clk_1g``. Every path from ``clk_1g`` into a divided clock is timed in one core
-period whatever the ratio, and no multicycle path is taken across the ratio. The register bridge between ``clk_reg``
-and ``clk_1g`` passes only levels through two-flop synchronizers, with address and data held stable under the
-handshake, so its data paths are bounded by a maximum delay of one core period and carry no hold check.
+period whatever the ratio, with no multicycle path across the ratio, except each transfer between ``clk_1g`` and a
+``txN_clk`` at the top, in both directions, which the top's ``func`` constraints give a multicycle path (setup 4, hold
+3) because the partition's timing view launches and captures the transmit port on ``clk_1g`` while its registers run on
+``clk_250`` in step with the forwarded clock. The top-level testbench (``banteng_tb``) backs this exception for the
+outputs by checking in every run that they change only at a ``txN_clk`` rising edge; no check covers ``txN_tready`` in
+the other direction. The register bridge between ``clk_reg`` and ``clk_1g`` passes only levels through two-flop
+synchronizers, with address and data held stable under the handshake, so its data paths are bounded by a maximum delay
+of one core period and carry no hold check.
 
 Root clock gates
 ~~~~~~~~~~~~~~~~
