@@ -637,10 +637,12 @@ registers. Events that come close together set a bit once.
    * - [31:7]
      - 0
 
-While the association is disabled every write is accepted. While it is enabled a write with bit 0 clear is accepted
-and disables it, with every field written. Its answer comes only after every lookup of that association has left the
-pipeline. A write with bit 0 set is refused while the association is enabled. A lookup takes the fields when it reads
-the control, so a frame always uses the fields in force at its lookup.
+While the association is disabled every write is accepted. While it is enabled a write with bit 0 clear is accepted and
+disables it, with every field written. Its answer comes only after every lookup of that association has left the
+pipeline. A write with bit 0 set is refused while the association is enabled, unless it writes exactly the fields in
+force: that write is accepted and changes nothing, so a request served again after a register reset gets the answer of
+its first run. A lookup takes the fields when it reads the control, so a frame always uses the fields in force at its
+lookup.
 
 ``PN_LO`` and ``PN_HI`` read the association's next packet number from memory at each read. A ``PN_LO`` write of any
 association stores the value in one staging register shared by all associations, which has no reset value. A

@@ -349,8 +349,10 @@ module assoc_lookup (
               reply = 1'b1;
               reply_data = {57'd0, command_control};
             end else if (command_enabled && !command_disable) begin
+              // An enable to an enabled association is refused unless it writes exactly the fields in force; that
+              // one changes nothing, so a request served again after a register reset gets its first run's answer.
               reply = 1'b1;
-              reply_err = 1'b1;
+              reply_err = (command_data[6:0] != command_control);
             end else begin
               write_next = 1'b1;
               command_state_next = COMMAND_WRITE;

@@ -167,10 +167,10 @@ module core_registers (
   end
 
   // PN_LO staging, shared by every association
+  // The register has no reset, so a core reset between the PN_LO and PN_HI writes keeps the staged half; its load
+  // stays closed while the domain is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pn_staged <= 32'd0;
-    end else if (decode_state == DECODE_IDLE && request_valid && pn_hit && is_write && !request_addr[2]) begin
+    if (rst_n && decode_state == DECODE_IDLE && request_valid && pn_hit && is_write && !request_addr[2]) begin
       pn_staged <= request_wdata;
     end
   end

@@ -151,6 +151,12 @@ module fabric_ingress (
           push = 1'b1;
           frame_state_next = beat_last ? WAIT_FIRST : PASSING;
         end
+        // A first beat that is not passed on still closes the open frame: a closing entry, a first beat marked
+        // for discard, takes its place in the buffer.
+        if (frame_state == PASSING && (beat_runt || context_busy)) begin
+          push = 1'b1;
+          push_entry.discard = 1'b1;
+        end
       end else begin
         case (frame_state)
           PASSING: begin

@@ -117,7 +117,10 @@ module header_builder (
 
     case (build_state)
       BUILD_IDLE: begin
-        if (head_valid && head_first && result_valid) begin
+        if (head_valid && head_first && head_discard) begin
+          // closing entry of a frame already closed or dropped: it has no lookup
+          head_pop = 1'b1;
+        end else if (head_valid && head_first && result_valid) begin
           if (result_drop) begin
             context_release = 1'b1;
             head_pop = 1'b1;
@@ -152,11 +155,13 @@ module header_builder (
           load = 1'b1;
           load_head = 1'b0;
           if (head_first && first_taken) begin
-            // frame cut by a new first beat: close it with one junk byte marked for discard
+            // frame cut by a new first beat: close it with one junk byte marked for discard, and take a closing
+            // entry, which stands for a first beat that was not passed on
             load_data = 64'd0;
             load_keep = 8'h01;
             load_last = 1'b1;
             load_discard = 1'b1;
+            head_pop = head_discard;
             build_state_next = BUILD_IDLE;
           end else if (!upper) begin
             load_data = head_data[63:0];
