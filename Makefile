@@ -51,6 +51,40 @@ bench-fails:
 	! $(BENCH_RUNNER) $(BUILD_ROOT)/cases/bench/no_binary $(BUILD_ROOT)/cases/bench/missing pass
 	echo "bench-fails: every failing case was rejected"
 
+# regression bench of the top: one run for each mended defect, judged by the same runner
+REGRESS_BENCH := tests/bench/banteng_regress_tb.sv
+REGRESS_RUNS := pn_lo_core_reset cut_by_dropped_first cut_by_runt reserved_enable
+REGRESS_BINARY := $(BUILD_ROOT)/regress/obj/Vbanteng_regress_tb
+
+.PHONY: bench-regress bench-regress-fails
+
+$(REGRESS_BINARY): $(RTL) $(MACRO_MODELS) tb/msec_reference_pkg.sv $(REGRESS_BENCH)
+	mkdir -p $(BUILD_ROOT)/regress
+	$(VERILATOR) --top-module banteng_regress_tb --Mdir $(BUILD_ROOT)/regress/obj $(MACRO_MODELS) $(RTL) tb/msec_reference_pkg.sv \
+		$(REGRESS_BENCH) > $(BUILD_ROOT)/regress/build.log 2>&1 || (tail -30 $(BUILD_ROOT)/regress/build.log; exit 1)
+
+bench-regress: $(REGRESS_BINARY)
+	$(BENCH_RUNNER) $(REGRESS_BINARY) $(BUILD_ROOT)/regress $(REGRESS_RUNS)
+
+# Each patch puts one defect back into a copy of the RTL, and the runs named after it must fail there.
+REGRESS_CASES := pn_staging_reset:pn_lo_core_reset cut_frame_left_open:cut_by_dropped_first,cut_by_runt \
+	reserved_enable_refused:reserved_enable
+
+bench-regress-fails:
+	for case in $(REGRESS_CASES); do \
+		patch=$${case%%:*}; runs=$${case#*:}; dir=$(BUILD_ROOT)/cases/regress/$$patch; \
+		rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+		patch -p1 -d $$dir < tests/cases/$$patch.patch > $$dir/patch.log; \
+		$(VERILATOR) --top-module banteng_regress_tb --Mdir $$dir/obj $(addprefix $$dir/,$(MACRO_MODELS) $(RTL)) \
+			tb/msec_reference_pkg.sv $(REGRESS_BENCH) > $$dir/build.log 2>&1 || (tail -30 $$dir/build.log; exit 1); \
+		for run in $${runs//,/ }; do \
+			if $(BENCH_RUNNER) $$dir/obj/Vbanteng_regress_tb $$dir/logs $$run; then \
+				echo "run $$run passed with $$patch put back"; exit 1; \
+			fi; \
+		done; \
+	done
+	echo "bench-regress-fails: every run failed with its defect put back"
+
 # reference model against published vectors
 model-check:
 	mkdir -p $(BUILD_ROOT)/model_check
@@ -99,7 +133,7 @@ ci:
 
 ci-formal: formal-tready-fresh formal-tready-fresh-fails
 
-ci-bench: bench-fails
+ci-bench: bench-fails bench-regress bench-regress-fails
 
 ci-function:
 	mkdir -p $(CI_OUT)

@@ -111,8 +111,9 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (on a clean checkout with an empty HOME: 27 minutes at 9877829; 43 minutes at 1c5b39f, at low priority beside a release run): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the bench runner's failing cases, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
+| `make ci` | The test command (on a clean checkout with an empty HOME: 27 minutes at 9877829; 43 minutes at 1c5b39f, at low priority beside a release run): lock, design, bench and coverage on both levels, mutants on the top, the tready_fresh proof and its failing case, the bench runner's failing cases, the regression bench and its failing cases, the partition through global placement with its floorplan check, and the early constraint runs of both levels. `.ci/run` calls it. |
 | `make bench`, `bench-fails` | Builds the top-level testbench with Verilator and runs its twelve cases; exits non-zero if any case fails, crashes, times out (300 s) or does not end on `BENCH PASS`. `bench-fails` must show the same runner rejecting each such ending on a stand-in binary |
+| `make bench-regress`, `bench-regress-fails` | Builds the top's regression bench (tests/bench) and runs its four cases with the same runner; `bench-regress-fails` puts each mended fault back into a copy of the RTL (tests/cases) and must see its cases fail |
 | `make formal-tready-fresh`, `formal-tready-fresh-fails` | Proves with SymbiYosys that the transmit start's tready_fresh term is redundant while resets come only at the start, and that the proof fails with the settle count removed |
 | `make model-check` | Checks the reference model against the published test vectors |
 | `make model` | Runs the two Murphi protocol models (needs `rumur`; outside CI) |
