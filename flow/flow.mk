@@ -159,6 +159,7 @@ handoff:
 # Slew and hold repair on the routed database, one corner and mode a session as sign-off times them, with the slow
 # corner's setup last. Each session routes its new nets globally only, and the detailed router runs once at the end.
 eco-%: $(BUILD_ROOT)/%/eco.odb ;
+ECO_LAST_SPLIT := banteng
 .PRECIOUS: $(BUILD_ROOT)/%/eco.odb
 
 eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STEPS="$(6)" \
@@ -167,7 +168,11 @@ eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STE
 
 # Hold is repaired again at FF in both modes after the first reroute, on its extracted wires: in release 1.1
 # attempt 3 the last hold session ran before it, and the top missed hold by 18.6 ps at FF behind a clock feed
-# net that the reroute had left slower. The last route then takes the new cells.
+# net that the reroute had left slower. The slow-net session then runs once more, since a hold buffer of those
+# sessions can drive a long net: on the top's run at c37613f, one HB4 cell drove two loads 52 um away at 0.515 ns
+# against 0.32 at SS. It runs at the levels listed in ECO_LAST_SPLIT, on signal nets; the partition's sign-off
+# passes without it.
+# The last route then takes the new cells.
 # The top's clock skew is trimmed first, on its extracted wires (flow/banteng/clock_trim.tcl).
 eco_first = $(if $(wildcard flow/$(1)/clock_trim.tcl),eco_clock,routed)
 
@@ -185,5 +190,6 @@ $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc const
 	$(call eco_step,$*,eco_route,eco_split,func,SS,split)
 	$(call eco_step,$*,eco_split,eco_hold,func,FF,hold)
 	$(call eco_step,$*,eco_hold,eco_hold_shift,shift,FF,hold)
-	$(call eco_step,$*,eco_hold_shift,eco,,SS,route)
+	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call eco_step,$*,eco_hold_shift,eco_split_last,func,SS,split_signal))
+	$(call eco_step,$*,$(if $(filter $*,$(ECO_LAST_SPLIT)),eco_split_last,eco_hold_shift),eco,,SS,route)
 	grep FLW-0073 $(@D)/eco.log

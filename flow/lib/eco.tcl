@@ -122,7 +122,17 @@ foreach inst [$block getInsts] {
 # After the route, a net whose detour takes a pin near its slew limit gets a buffer halfway from its driver to
 # its loads. repair_design judges a routed net by its Steiner estimate: on the top's last session it counted 10
 # such nets as repaired without a change, and their pins ended up to 0.1219 ns against 0.1 at a partition's input.
-proc split_slow_nets {margin} {
+# The first index of a buffer name that no cell or net of an earlier session of the same kind holds; in the first
+# such session it is the index itself.
+proc free_index {prefix index} {
+  global block
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+proc split_slow_nets {margin {clock_nets 1}} {
   global block build_dir stage corner hardened_blocks
   set over [sta::max_slew_violation_count]
 
@@ -157,6 +167,7 @@ proc split_slow_nets {margin} {
   # A partition's input gets a buffer beside it once its slew passes three quarters of the view's limit: the
   # final route took several from about 80 ps to over the 100 ps limit on nets that it had not changed.
   set pin_buffers 0
+  set pin_index 0
   foreach library [block_libraries $corner] {
     set handle [open $library]
     set limits [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : ([0-9.]+);} [read $handle]]
@@ -170,20 +181,28 @@ proc split_slow_nets {margin} {
         if {[get_property $pin slew_max] <= 0.75 * $limit} continue
         lassign [$iterm getAvgXY] found x y
         set units [$block getDbUnitsPerMicron]
+        set pin_index [free_index eco_pin $pin_index]
         insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-          -buffer_name eco_pin_$pin_buffers -net_name eco_pin_net_$pin_buffers
+          -buffer_name eco_pin_$pin_index -net_name eco_pin_net_$pin_index
         incr pin_buffers
+        incr pin_index
       }
     }
   }
   utl::info FLW 174 "$pin_buffers partition inputs over three quarters of their slew limit get a buffer beside them"
 
   set count 0
+  set inserted 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     # A slow load of a clock net gets a clock buffer halfway along its wire. At the top, built with the partition
     # views of 91249ee, the memories' clock feed clksplit_2_net was routed 377 um, 101 um of it on M3, and ended
-    # at 0.77 ns of slew after the first reroute.
+    # at 0.77 ns of slew after the first reroute. The session after the last hold repair leaves clock nets alone:
+    # there the first session's clock buffers are timed on estimates, and no hold session follows it.
+    if {[$net getSigType] eq "CLOCK" && !$clock_nets} {
+      utl::info FLW 175 "$name is a clock net and is left to the first slow-net session"
+      continue
+    }
     if {[$net getSigType] eq "CLOCK"} {
       set driver_pin NULL
       foreach iterm [$net getITerms] {
@@ -199,11 +218,13 @@ proc split_slow_nets {margin} {
       set units [$block getDbUnitsPerMicron]
       foreach pin_name [dict get $slow_pins $name] {
         lassign [[$block findITerm $pin_name] getAvgXY] found load_x load_y
+        set count [free_index eco_clock_split $count]
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin_name] \
           -location [list [expr {($x + $load_x) / 2.0 / $units}] [expr {($y + $load_y) / 2.0 / $units}]] \
           -buffer_name eco_clock_split_$count -net_name eco_clock_split_net_$count
         utl::info FLW 173 "$pin_name on the clock net $name gets a buffer halfway from its driver"
         incr count
+        incr inserted
       }
       continue
     }
@@ -244,12 +265,14 @@ proc split_slow_nets {margin} {
     set x [expr {($x + $load_x / $loads) / 2.0 / $units}]
     set y [expr {($y + $load_y / $loads) / 2.0 / $units}]
     set cell [expr {$loads > 8 ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+    set count [free_index eco_split $count]
     insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
       -buffer_name eco_split_$count -net_name eco_split_net_$count
     incr count
+    incr inserted
   }
   utl::info FLW 170 "$pins pins within $margin% of their slew limit ($over over it) on [dict size $nets] nets:\
-    $count buffers inserted"
+    $inserted buffers inserted"
 }
 
 # Long nets are buffered by length as well, so that the final reroute can't take one past the slew limit: six
@@ -263,6 +286,7 @@ foreach step $::env(STEPS) {
     design { repair_design_unheld $mode -slew_margin 25 -cap_margin 10 {*}$wire_limit }
     hold { repair_timing -hold -hold_margin 5 }
     split { split_slow_nets 5 }
+    split_signal { split_slow_nets 5 0 }
     setup { repair_timing -setup -setup_margin 25 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
     clock { source $::env(FLOW_DIR)/$level/clock_trim.tcl }
   }
