@@ -162,6 +162,13 @@ eco-%: $(BUILD_ROOT)/%/eco.odb ;
 ECO_LAST_SPLIT := banteng
 .PRECIOUS: $(BUILD_ROOT)/%/eco.odb
 
+# After the last route, cells on paths within 5 ps of setup at SS take a faster threshold voltage of the same
+# footprint, with no wire changed, and hold is checked at FF in both modes (flow/lib/vt_swap.tcl): the top's run at
+# 227cd76 missed setup by 6.1 ps at one endpoint after its last route.
+vt_step = $(call flow_env,$(1)) INPUT=eco STAGE=$(2) MODE=$(3) CORNER=$(4) $(5) \
+	$(OPENROAD) -log $(BUILD_ROOT)/$(1)/$(2).log flow/lib/vt_swap.tcl > /dev/null \
+	|| (grep -E 'ERROR|FLW' $(BUILD_ROOT)/$(1)/$(2).log; exit 1)
+
 eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STEPS="$(6)" \
 	$(OPENROAD) -log $(BUILD_ROOT)/$(1)/$(3).log flow/lib/eco.tcl > /dev/null \
 	|| (grep -E 'ERROR|FLW' $(BUILD_ROOT)/$(1)/$(3).log; exit 1)
@@ -170,13 +177,13 @@ eco_step = $(call flow_env,$(1)) INPUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) STE
 # attempt 3 the last hold session ran before it, and the top missed hold by 18.6 ps at FF behind a clock feed
 # net that the reroute had left slower. The slow-net session then runs once more, since a hold buffer of those
 # sessions can drive a long net: on the top's run at c37613f, one HB4 cell drove two loads 52 um away at 0.515 ns
-# against 0.32 at SS. It runs at the levels listed in ECO_LAST_SPLIT, on signal nets; the partition's sign-off
-# passes without it.
+# against 0.32 at SS. It runs at the levels listed in ECO_LAST_SPLIT, on signal nets, as does the threshold swap
+# below; the partition's sign-off passes without them.
 # The last route then takes the new cells.
 # The top's clock skew is trimmed first, on its extracted wires (flow/banteng/clock_trim.tcl).
 eco_first = $(if $(wildcard flow/$(1)/clock_trim.tcl),eco_clock,routed)
 
-$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/eco.tcl \
+$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc constraints/%.shift.sdc flow/lib/eco.tcl flow/lib/vt_swap.tcl \
 		$$(wildcard flow/$$*/clock_trim.tcl flow/$$*/balance_procs.tcl)
 	$(if $(wildcard flow/$*/clock_trim.tcl),$(call eco_step,$*,routed,eco_clock,func,SS,clock))
 	$(call eco_step,$*,$(call eco_first,$*),eco_slow,func,SS,design hold)
@@ -192,4 +199,7 @@ $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc const
 	$(call eco_step,$*,eco_hold,eco_hold_shift,shift,FF,hold)
 	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call eco_step,$*,eco_hold_shift,eco_split_last,func,SS,split_signal))
 	$(call eco_step,$*,$(if $(filter $*,$(ECO_LAST_SPLIT)),eco_split_last,eco_hold_shift),eco,,SS,route)
+	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call vt_step,$*,eco_vt,func,SS,OUTPUT_DB=eco))
+	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call vt_step,$*,eco_vt_hold,func,FF,CHECK=hold))
+	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call vt_step,$*,eco_vt_hold_shift,shift,FF,CHECK=hold))
 	grep FLW-0073 $(@D)/eco.log
