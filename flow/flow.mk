@@ -200,6 +200,7 @@ $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/routed.odb constraints/%.func.sdc const
 	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call eco_step,$*,eco_hold_shift,eco_split_last,func,SS,split_signal))
 	$(call eco_step,$*,$(if $(filter $*,$(ECO_LAST_SPLIT)),eco_split_last,eco_hold_shift),eco,,SS,route)
 	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call vt_step,$*,eco_vt,func,SS,OUTPUT_DB=eco))
+	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(OPENROAD) -log $(@D)/eco_vt_apply.log $(@D)/eco_vt.apply.tcl > /dev/null)
 	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call vt_step,$*,eco_vt_hold,func,FF,CHECK=hold))
 	$(if $(filter $*,$(ECO_LAST_SPLIT)),$(call vt_step,$*,eco_vt_hold_shift,shift,FF,CHECK=hold))
 	grep FLW-0073 $(@D)/eco.log

@@ -116,5 +116,13 @@ utl::info FLW 185 [format "%s: %d cells swapped, worst setup slack %.1f ps befor
 if {$after < 0.0} {
   utl::error FLW 186 [format "%s: setup still misses by %.1f ps" $stage $after]
 }
-# the database may be written back under the input's name, so that the next stage takes it as it took the input
-write_db $build_dir/[expr {[info exists ::env(OUTPUT_DB)] ? $::env(OUTPUT_DB) : $stage}].odb
+# The swaps go into the database as read, in a session without extraction: written after extraction, the routed
+# top failed sign-off's routing check on 2,700 spacing faults and its GDS lost 6 wires. The database may be
+# written back under the input's name, so that the next stage takes it as it took the input.
+set handle [open $build_dir/$stage.apply.tcl w]
+puts $handle "read_db $build_dir/$::env(INPUT).odb"
+dict for {name change} $swapped {
+  puts $handle "\[\[ord::get_db_block\] findInst {$name}\] swapMaster \[\[ord::get_db\] findMaster [lindex $change 1]\]"
+}
+puts $handle "write_db $build_dir/[expr {[info exists ::env(OUTPUT_DB)] ? $::env(OUTPUT_DB) : $stage}].odb"
+close $handle
