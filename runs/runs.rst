@@ -730,3 +730,58 @@ Runs
      - 
      - die 100,000
      - banteng-outline.rst
+   * - mended top, partition build and sign-off
+     - 24aa5b9
+     - egress_port
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +2.6 (SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 (route)
+     - die 21,141
+     - top-mends.rst
+   * - mended top, first pass
+     - c37613f
+     - banteng
+     - sign-off (FAIL: electrical, slew 0.5149 ns on a hold cell's net); stopped before drc
+     - 
+     - 
+     - 
+     - 0
+     - 0 (route)
+     - die 117,756
+     - top-mends.rst
+   * - mended top, second pass (slow-net session after the last hold sessions)
+     - 227cd76
+     - banteng
+     - sign-off (FAIL: slack, -6.1 ps setup at SS on 1 endpoint); stopped
+     - -6.1 (SS)
+     - -6.1
+     - 
+     - 0
+     - 0 (route)
+     - die 117,756
+     - top-mends.rst
+   * - mended top, third pass (threshold swap of 7 cells, written after extraction)
+     - bb2446c
+     - banteng
+     - sign-off (FAIL: routing, 2,715 spacing faults; lvs, 6 wires missing from the GDS); stopped
+     - (slack passed)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - top-mends.rst
+   * - mended top, fourth pass (the same swap applied without extraction)
+     - d73408c
+     - banteng
+     - sign-off, 23 checks passed, stopped before lvs, drc and mutants ended; own checks not run
+     - +9.3 (SS)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - top-mends.rst

@@ -7,11 +7,28 @@ association, assigns its packet number and sends the frame with its context to o
 correctionField of one-step Sync messages, inserts the SecTAG, encrypts with GCM-AES-128 or GCM-AES-XPN-128, appends
 the ICV and drives a 64-bit AXI4-Stream to its MAC with a forwarded 250 MHz clock.
 
-<img src="doc/images/banteng_final.png" width="480" alt="banteng after routing in the release 1.1 run: four partitions in a row along the south edge, the memory column between ports 1 and 2, the top's logic in the band along the north edge, cells coloured by unit">
+<img src="doc/images/banteng_final.png" width="480" alt="banteng after routing in the mended-top run: four partitions in a row along the south edge, the memory column between ports 1 and 2, the top's logic in the band along the north edge, cells coloured by unit">
 
-The picture shows the routed top of the release 1.1 run at dd12ea7 (attempt 5, 481.9 x 241.1 um core), drawn
-without fill: standard cells coloured by unit, the memories and partitions as boxes, and the clock wires.
-doc/images/egress_port_final.png shows the routed partition of the same run in the same way.
+The picture shows the routed top of the mended-top run (fourth pass, d73408c; 481.9 x 241.1 um core), drawn without
+fill: standard cells coloured by unit, the memories and partitions as boxes, and the clock wires.
+doc/images/egress_port_final.png shows the routed partition of release 1.1, which this run used unchanged.
+
+## Mended-top run
+
+Three faults of the top's RTL were mended after release 1.1: a core reset cleared the `PN_LO` staging register, a
+frame closed by a first beat that the ingress does not pass on stayed open in its partition, and an `ASSOC_CTRL`
+enable served again after a register reset was answered with `reg_err`. Each has a run of the regression bench
+(`make bench-regress`) that fails with the fault put back (`make bench-regress-fails`). The top was laid out again
+from the mended RTL on the release 1.1 partition, whose RTL, flow and sign-off figures are unchanged
+(runs/top-mends.rst).
+
+The top's layout of this run (fourth pass, d73408c) passed every sign-off check that finished: slack (setup +9.3 ps
+at SS, hold +4.9 ps at FF), electrical, clocks, routing, gatesim, equiv, power and ir among them. Its lvs, drc and
+mutants checks, the project's own checks, the hold census and the hand-off read-back have not been run to the end on
+it, so the mended top is **not signed off**. Two ECO stages came from this run: the slow-net session once more after
+the last hold sessions, and a threshold swap of cells within 5 ps of setup (flow/lib/vt_swap.tcl).
+
+The release 1.1 run below describes the top before the mends; its figures in the tables are that run's.
 
 ## Release 1.1 run
 
@@ -95,6 +112,8 @@ Closed in release 1.1 against release 1.0:
 
 Open:
 
+- The mended top (runs/top-mends.rst) is not signed off: lvs, drc, mutants and the project's own checks have not
+  finished on its layout.
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route, and the top's
   utilization (17.3%), which follows it. Both have rows in signoff/pending, and `make signoff` ends with exit 2
   on the utilization check.
@@ -127,7 +146,7 @@ Open:
 | `make check-floorplan-egress_port` | Holds the placed partition to the floorplan and scan targets |
 | `DATABASE=FILE openroad -exit scripts/band_crossings.tcl` | Counts the nets crossing cuts through the top's band and routes it globally at equal effort (0 and 10 congestion iterations, `ITERATIONS`), for outline trials set by `die_area_limit` in flow/banteng/setup.tcl |
 | `make picture-egress_port`, `picture-final-LEVEL` | Renders doc/images/egress_port_placed.png, or the finished level's layout to doc/images/LEVEL_final.png |
-| `make eco-LEVEL` | Slew and hold repair on the routed database with extracted parasitics, one session for each corner and mode, then setup at SS and a detailed route; a session at SS then puts buffers beside partition inputs over 75 ps and halfway along nets near the slew limit, and routes again if it changed anything; part of the chain between `droute-LEVEL` and `final-LEVEL` (runs/hold-eco.rst, runs/clock-port-fixes.rst, runs/eco-slew-trials.rst) |
+| `make eco-LEVEL` | Slew and hold repair on the routed database with extracted parasitics, one session for each corner and mode, then setup at SS and a detailed route; a session at SS then puts buffers beside partition inputs over 75 ps and halfway along nets near the slew limit, and routes again if it changed anything, after hold sessions at FF and, at the top, that session once more on signal nets; part of the chain between `droute-LEVEL` and `final-LEVEL` (runs/hold-eco.rst, runs/clock-port-fixes.rst, runs/eco-slew-trials.rst) |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog (four-state check), SymbiYosys (the tready_fresh proof), KLayout's Python module, and the ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`.
