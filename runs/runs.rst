@@ -785,3 +785,15 @@ Runs
      - 0 (route)
      - die 117,756
      - top-mends.rst
+   * - mended top, fourth pass's layout, whole sign-off with the own checks
+     - d73408c (layout), run at 2e174d4
+     - banteng
+     - SIGNOFF OPEN, 28 checks pass, open: goals (die area); own checks, census and hand-off read-back pass but
+       the top's utilization (17.3%)
+     - +9.3 (SS)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (route)
+     - die 117,756
+     - top-mends.rst

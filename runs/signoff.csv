@@ -3,21 +3,21 @@ banteng,bench_block_gbps,12.8
 banteng,bench_power_window_end_ns,15246
 banteng,bench_power_window_start_ns,8182
 banteng,bench_stamp_cycles,16
-banteng,cell_area_um2,3429.77
+banteng,cell_area_um2,3439.74
 banteng,core_area_um2,116190
 banteng,die_area_um2,117756
 banteng,excepted_endpoints,826
 banteng,exceptions,18
-banteng,hold_slack_ns,0.004214
+banteng,hold_slack_ns,0.004896
 banteng,max_delays_ns,11
 banteng,multicycles,7
 banteng,period_ns,1
-banteng,power_mw,123.135
-banteng,setup_slack_ns,0.027011
+banteng,power_mw,122.945
+banteng,setup_slack_ns,0.009309
 banteng,stamp_cycles_spread,0
-banteng,synth_cells,15741
+banteng,synth_cells,15734
 banteng,timed_endpoints,24223
-banteng,wire_length_um,393768
+banteng,wire_length_um,393420
 egress_port,bench_block_gbps,12.8
 egress_port,bench_power_window_end_ns,15246
 egress_port,bench_power_window_start_ns,8182

@@ -118,15 +118,92 @@ Fourth pass (d73408c). The swap session writes its list and a script of ``swapMa
 own applies to the routed database as read, without extraction. The same 7 swaps were applied to the second pass's
 routed database, and the top finished and was signed off again.
 
-Sign-off of the fourth pass, as far as it had run when the session's time ran out (19 minutes in): lock, design,
-size, placement, structure, grid, bench, equiv, parasitics, electrical, slack (setup +9.3 ps at SS, hold +4.9 ps at
-FF in func and shift), corners, crossings, coverage, routing (6 of 6, no fault), clocks, constrained, exceptions,
-power, sdc, rtl, macros, gatesim and ir passed. Not finished: lvs, drc and mutants, so the run has no verdict, and
-runs/signoff.csv was not written. The project's own checks, the hold census and the hand-off read-back did not run
-on this pass. Routing passing here, with the same 7 swaps as the third pass, shows that the third pass's faults
-came from writing the database after extraction.
+A first sign-off run of the fourth pass was stopped 19 minutes in, with 23 checks passed and lvs, drc and mutants
+unfinished. Routing passing there, with the same 7 swaps as the third pass, shows that the third pass's faults came
+from writing the database after extraction.
 
-Still open: a whole sign-off of the fourth pass's layout (lvs, drc and mutants), the project's own checks on it,
-and one clean-checkout ``make signoff`` of the head, which this build does not stand for: flow files changed
-between passes, and the partition's and the top's earlier databases were kept by touching them, since those
-changes do not alter them (the top's rebuilt ``cts.odb`` was byte-identical).
+Whole sign-off of the fourth pass
+---------------------------------
+
+The fourth pass's layout was signed off again from the start at 2e174d4, whose flow files are those that built it
+(``signoff run signoff/banteng.toml -j 8 --record``, 2,073 s), and the project's own checks, the hold census, the
+hand-off views and their read-back ran on it as ``make signoff`` runs them (``REPORT_JOBS``, then
+``handoff-check``). The run record is in runs/signoff.csv.
+
+::
+
+    PASS  slack        42 of 42 items passed, 155 s
+    PASS  lvs          7 of 7 items passed, 734 s
+    PASS  mutants      2 of 2 items passed, 1147 s
+    PASS  drc          3 of 3 items passed, 2073 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 1.1776e+05 (at most 95000) [open: die_area_um2 117,756 against at most 95,000: ...]
+    SIGNOFF OPEN banteng (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The mended top against release 1.1 (attempt 5)
+   :header-rows: 1
+
+   * - Item
+     - Mended top
+     - Release 1.1
+   * - Sign-off
+     - SIGNOFF OPEN, 28 checks pass, open: goals (die area 117,756 um2 against 95,000)
+     - the same
+   * - Setup and hold, routed and extracted
+     - setup +9.3 ps at SS, hold +4.9 ps at FF (func and shift)
+     - setup +27.0 ps, hold +4.2 ps
+   * - Mutants
+     - 28 of 30 and 18 of 20 caught; survivors 5, 32, 93 and 103
+     - 28 of 30 and 18 of 20
+   * - Cells at synthesis (sign-off's count), cell area, wire length
+     - 15,734, 3,439.7 um2, 393,420 um
+     - 15,741, 3,429.8 um2, 393,768 um
+   * - Power in the top's power check
+     - 122.9 mW
+     - 123.1 mW
+   * - Flat timing, func and shift at SS and FF
+     - PASS; clk_1g setup +9.3 ps at SS, hold +1.3 ps at FF
+     - PASS; +13.1 ps, +4.5 ps
+   * - clk_1g insertion and skew across levels (flat)
+     - PASS: 556.4 ps and 78.3 ps at SS (top registers 478.1 to 556.4), 51.4 ps at FF
+     - 557.0 ps, 77.9 ps at SS, 57.0 ps at FF
+   * - Skew at crossings between clk_1g and a divided clock
+     - PASS, 23.0 ps at most at SS and 15.2 ps at FF
+     - 23.0 ps
+   * - Stamp latency at gate level
+     - PASS, 636 stamps of 16 cycles
+     - the same
+   * - Stamp offset (time sample to txN_clk edge)
+     - 15,934.3 to 15,958.7 ps at SS (spread 24.4 ps; ports 2 and 3 about 22 ps earlier than ports 0 and 1),
+       15,948.8 to 15,971.2 at TT, 15,955.7 to 15,976.7 at FF
+     - 15,952.9 to 15,963.8 ps at SS (spread 11.0 ps)
+   * - Idle over full-load power
+     - PASS, 10.3% at SS (12.19 over 118.37 mW)
+     - 10.4%
+   * - IR drop sum
+     - PASS, 0.614% (top 0.371%, partition 0.242%)
+     - the same
+   * - Scan shift, four-state
+     - PASS: 8 of 8 and 4 of 4 chains; 21 and 7 control outputs known after reset
+     - the same
+   * - Hold census, top
+     - 2,527 buffers, all traced: repair 783 SS, 1,039 FF, 464 shift FF; ECO 128 and 57 FF, 12 and 44 shift FF
+     - 2,156
+   * - Hand-off read-back
+     - PASS: abstracts match (758 and 311 pins); 0 of 1,494 port figures outside the tolerance at SS, TT and FF
+     - the same
+   * - Utilization
+     - top 17.3% FAIL (the outline, as before); partition 60.7% PASS; SLVT 4.7% top, 5.5% partition
+     - the same; SLVT 4.1% top
+
+The own checks ran beside the sign-off run, and the IR sum, started before sign-off had written its report, stopped
+on the missing file ("IR SUM FAIL: No such file"); run again once the report was written, it passed with the
+figures above. ``make signoff`` orders them, so this does not arise there.
+
+The flat hold margin of clk_1g at FF fell from +4.5 ps to +1.3 ps, and the stamp offset's spread across ports from
+11.0 ps to 24.4 ps at SS (the specification sets no limit on it); neither is a failure.
+
+Still open: the outline goal and the top's utilization, as in release 1.1 (signoff/pending), and a clean-checkout
+``make signoff`` of the head. This build does not stand for one by itself: flow files changed between passes, and
+the partition's and the top's earlier databases were kept by touching them, since those changes do not alter them
+(the top's rebuilt ``cts.odb`` was byte-identical).

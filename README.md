@@ -22,13 +22,17 @@ enable served again after a register reset was answered with `reg_err`. Each has
 from the mended RTL on the release 1.1 partition, whose RTL, flow and sign-off figures are unchanged
 (runs/top-mends.rst).
 
-The top's layout of this run (fourth pass, d73408c) passed every sign-off check that finished: slack (setup +9.3 ps
-at SS, hold +4.9 ps at FF), electrical, clocks, routing, gatesim, equiv, power and ir among them. Its lvs, drc and
-mutants checks, the project's own checks, the hold census and the hand-off read-back have not been run to the end on
-it, so the mended top is **not signed off**. Two ECO stages came from this run: the slow-net session once more after
-the last hold sessions, and a threshold swap of cells within 5 ps of setup (flow/lib/vt_swap.tcl).
+The top's layout of this run (fourth pass, d73408c; sign-off run at 2e174d4) ends **SIGNOFF OPEN** with 28 checks
+passing, as release 1.1 did: the only open item is the outline goal (die area 117,756 um2 against 95,000). Setup
++9.3 ps at SS, hold +4.9 ps at FF in func and shift; lvs, drc, mutants (28 of 30 and 18 of 20) and the rest pass. The
+project's own checks, the hold census and the hand-off read-back pass on it, but the top's utilization (17.3%),
+which follows the outline. Two ECO stages came from this run: the slow-net session once more after the last hold
+sessions, and a threshold swap of cells within 5 ps of setup (flow/lib/vt_swap.tcl). This layout was built over
+four passes in a working tree whose flow changed between them (runs/top-mends.rst); a clean-checkout
+`make signoff` of the head has not been run to the end.
 
-The release 1.1 run below describes the top before the mends; its figures in the tables are that run's.
+The release 1.1 run below describes the top before the mends. In the tables, rows that name the mended top give
+its figures; the partition's are release 1.1's, which the mended-top run used unchanged.
 
 ## Release 1.1 run
 
@@ -53,36 +57,36 @@ slew, port skew, slew and die area.
 
 ## Targets and measured results
 
-"Release 1.1" is the attempt that a row names, and attempt 2 where a row names none; the other runs are named in runs/runs.rst. Each figure's record is in runs/.
+"Release 1.1" is the attempt that a row names, and attempt 2 where a row names none; "mended top" is the whole sign-off of the mended-top run's fourth pass (runs/top-mends.rst); the other runs are named in runs/runs.rst. Each figure's record is in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cipher rate of the slowest port, sustained workload | at least 12.8 Gb/s | 12.8 Gb/s (sign-off's bench_block_gbps) | release 1.1 (bench) |
-| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); gate-level, 636 stamps of 16 cycles in 40 runs | release 1.1 attempt 5 |
-| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.953 to 15.964 ns at SS, 15.965 to 15.975 at TT, 15.970 to 15.979 at FF, 11.0 ps across ports at most | stamp-offset, release 1.1 attempt 5 |
+| Time sample to the beat with the new correctionField | at most 16 clk_1g cycles, constant | 16 in every bench run, spread 0 (sign-off goals); gate-level, 636 stamps of 16 cycles in 40 runs | mended top |
+| Stamp offset at the ports (clk_1g sample to txN_clk edge) | | 15.934 to 15.959 ns at SS, 15.949 to 15.971 at TT, 15.956 to 15.977 at FF, 24.4 ps across ports at most | stamp-offset, mended top |
 | Top-level testbench | passes | 12 of 12 runs pass | release 1.1 (bench) |
-| Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | release 1.1 |
+| Mutants | 85% and 70% caught | partition 28 of 30 and 17 of 20 (release 1.1); top 28 of 30 and 18 of 20 | mended top |
 | Partition cells, GHASH digit 32 | 74,000 (27,000 before synthesis) | 74,508 (11,541 flops) at synthesis | release 1.1 |
 | Partition outline | die at most 21,300 um2 | 21,141 um2 (101.952 x 207.36 um) | release 1.1 |
 | Partition whole sign-off run | SIGNOFF PASS | **PASS**, 28 checks | release 1.1 (attempts 2 to 5) |
-| Top whole sign-off run | SIGNOFF PASS | OPEN, 28 checks pass; open: goals (die area) | release 1.1 attempt 5 |
+| Top whole sign-off run | SIGNOFF PASS | OPEN, 28 checks pass; open: goals (die area) | mended top |
 | Partition setup and hold, routed and extracted | 0 ps | PASS (setup +2.6 ps SS, hold +5.6 ps FF, shift hold +5.1 ps FF) | release 1.1 (attempts 3 to 5) |
-| Top setup and hold, routed and extracted | 0 ps | PASS (setup +27.0 ps SS, hold +4.2 ps FF, shift hold +4.2 ps FF) | release 1.1 attempt 5 |
-| IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.242%, 0.371%, 0.614% (PASS) | release 1.1 attempt 5 |
-| Power, workload at TT | | partition 25.17 mW; 123.1 mW in the top's power check | release 1.1 attempt 5 |
+| Top setup and hold, routed and extracted | 0 ps | PASS (setup +9.3 ps SS, hold +4.9 ps FF, shift hold +4.9 ps FF) | mended top |
+| IR drop (static), partition, top and their sum | 2%, 1%, 3% | 0.242%, 0.371%, 0.614% (PASS) | mended top |
+| Power, workload at TT | | partition 25.17 mW; 122.9 mW in the top's power check | mended top |
 | Hold buffers, partition | | 569 (141 SS, 428 FF); 1,873 in release 1.0 | hold census, release 1.1 attempt 5 |
-| Hold buffers, top | | 2,156 (760 SS, 926 FF, 94 shift FF in repair; 18 SS, 344 FF and 14 shift FF in the ECO); 5,073 in release 1.0 | hold census, release 1.1 attempt 5 |
-| Skew between clk_1g and a divided clock at crossings | at most 80 ps | PASS, 23.0 ps at most at SS and 15.2 ps at FF | clock-skew, release 1.1 attempt 5 |
-| Divided-clock insertion (flat) | 700 ps | 485.7 to 534.8 ps at SS (PASS) | clock-skew, release 1.1 attempt 5 |
-| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | PASS: 557.0 ps and 77.9 ps at SS (top registers 479.1 to 557.0, partitions 496.1 to 538.7); 57.0 ps at FF | clock-skew, release 1.1 attempt 5 |
-| Flat timing across the hierarchy | 0 ps | PASS in func and shift at SS and FF (clk_1g setup +13.1 ps at SS, hold +4.5 ps at FF) | flat-timing, release 1.1 attempt 5 |
+| Hold buffers, top | | 2,527 (783 SS, 1,039 FF, 464 shift FF in repair; 185 FF and 56 shift FF in the ECO); 2,156 in release 1.1, 5,073 in release 1.0 | hold census, mended top |
+| Skew between clk_1g and a divided clock at crossings | at most 80 ps | PASS, 23.0 ps at most at SS and 15.2 ps at FF | clock-skew, mended top |
+| Divided-clock insertion (flat) | 700 ps | 480.7 to 543.0 ps at SS (PASS) | clock-skew, mended top |
+| clk_1g insertion and skew across levels (flat) | 600 ps, 100 ps | PASS: 556.4 ps and 78.3 ps at SS (top registers 478.1 to 556.4, partitions 491.1 to 546.9); 51.4 ps at FF | clock-skew, mended top |
+| Flat timing across the hierarchy | 0 ps | PASS in func and shift at SS and FF (clk_1g setup +9.3 ps at SS, hold +1.3 ps at FF) | flat-timing, mended top |
 | Top outline | die at most 95,000 um2, 52%, 2:1 | 117,756 um2, 17.3%, 2.00; three floorplans within 95,000 um2 overflow global route | runs/banteng-outline.rst |
-| Hold ECO on the routed database | routes clean | 0 violations at both levels after both reroutes (partition 38 cells, top 809) | release 1.1 attempt 5 |
-| SLVT share of cells | at most 32% | 5.5% partition, 4.1% top (routed) | utilization, release 1.1 attempt 5 |
+| Hold ECO on the routed database | routes clean | 0 violations at both levels after both reroutes (partition 38 cells in release 1.1, top 722) | mended top |
+| SLVT share of cells | at most 32% | 5.5% partition, 4.7% top (routed) | utilization, mended top |
 | Partition utilization | 58% within 3 points | 60.7% routed (PASS) | utilization, release 1.1 attempt 5 |
-| Idle over full-load standard-cell power | at most 15% | PASS: 10.4% at SS (12.31 over 118.53 mW), 8.2% at TT and FF | idle-power-ratio, release 1.1 attempt 5 |
-| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains shift; four-state passes at both levels | scan-shift, four-state, release 1.1 attempt 5 |
-| Hand-off views read back and timed like flat | | PASS: both abstracts read back and match; 0 of 1,494 port figures outside the tolerance at SS, TT and FF | handoff-check, release 1.1 attempt 5 |
+| Idle over full-load standard-cell power | at most 15% | PASS: 10.3% at SS (12.19 over 118.37 mW), 8.1% at TT and FF | idle-power-ratio, mended top |
+| Scan shift through every chain; no control output unknown after reset | every chain; none | 8 of 8 and 4 of 4 chains shift; four-state passes at both levels | scan-shift, four-state, mended top |
+| Hand-off views read back and timed like flat | | PASS: both abstracts read back and match; 0 of 1,494 port figures outside the tolerance at SS, TT and FF | handoff-check, mended top |
 
 GHASH_DIGIT stays at 32, the setting nearest the planned partition size. The largest parts of the partition are the
 AES core with twenty table S-boxes built for depth (about 14,000 cells), the GHASH multiplier (about 11,000), the
@@ -112,8 +116,8 @@ Closed in release 1.1 against release 1.0:
 
 Open:
 
-- The mended top (runs/top-mends.rst) is not signed off: lvs, drc, mutants and the project's own checks have not
-  finished on its layout.
+- The mended top's layout (runs/top-mends.rst) was built over four passes whose flow changed between them, with
+  earlier databases kept by touching them; a clean-checkout `make signoff` of the head has not been run to the end.
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route, and the top's
   utilization (17.3%), which follows it. Both have rows in signoff/pending, and `make signoff` ends with exit 2
   on the utilization check.
