@@ -797,3 +797,14 @@ Runs
      - 0 (route)
      - die 117,756
      - top-mends.rst
+   * - clean clone of 2e174d4 built to GDS (both levels)
+     - 2e174d4
+     - egress_port, banteng
+     - every database byte-identical to the signed-off build's; GDS equal but for date fields; not timed itself
+     - 
+     - 
+     - 
+     - 
+     - 0 (route)
+     - die 117,756
+     - top-mends.rst

@@ -203,7 +203,19 @@ figures above. ``make signoff`` orders them, so this does not arise there.
 The flat hold margin of clk_1g at FF fell from +4.5 ps to +1.3 ps, and the stamp offset's spread across ports from
 11.0 ps to 24.4 ps at SS (the specification sets no limit on it); neither is a failure.
 
-Still open: the outline goal and the top's utilization, as in release 1.1 (signoff/pending), and a clean-checkout
-``make signoff`` of the head. This build does not stand for one by itself: flow files changed between passes, and
-the partition's and the top's earlier databases were kept by touching them, since those changes do not alter them
-(the top's rebuilt ``cts.odb`` was byte-identical).
+Clean rebuild of the head
+-------------------------
+
+To settle whether this build stands for the committed files, a clean clone of 2e174d4 was built to GDS in an empty
+build folder (``make -j 2 THREADS=14 build/egress_port/final.gds build/banteng/synth.v``, then ``make
+PARTITION_SOURCE=final THREADS=10 build/banteng/final.gds``; 3 hours 53 minutes beside the sign-off run above).
+Every database compared came out byte-identical to the signed-off build's: the partition's ``placed``, ``cts``,
+``routed``, ``eco_slow``, ``eco_fast``, ``eco`` and ``final`` databases and its LEF; the top's ``floorplan``,
+``placed``, ``cts_tree``, ``cts``, ``routed``, each ECO session's database through ``eco_split_last``, ``eco`` and
+``final``, its swap list, ``final.v`` and ``final.def``. The GDS files differ only in the date fields of their
+library and structure records (an MD5 over the records with those fields zeroed: 7d6fee7275cb partition,
+777f009d233f top, equal in both builds). The sign-off run and the own checks above therefore hold for the head's
+layout. The sign-off run and the own checks were not repeated on the clean build, and no single unattended
+``make signoff`` from a clean checkout has run end to end since release 1.1.
+
+Still open: the outline goal and the top's utilization, as in release 1.1 (signoff/pending).

@@ -27,9 +27,9 @@ passing, as release 1.1 did: the only open item is the outline goal (die area 11
 +9.3 ps at SS, hold +4.9 ps at FF in func and shift; lvs, drc, mutants (28 of 30 and 18 of 20) and the rest pass. The
 project's own checks, the hold census and the hand-off read-back pass on it, but the top's utilization (17.3%),
 which follows the outline. Two ECO stages came from this run: the slow-net session once more after the last hold
-sessions, and a threshold swap of cells within 5 ps of setup (flow/lib/vt_swap.tcl). This layout was built over
-four passes in a working tree whose flow changed between them (runs/top-mends.rst); a clean-checkout
-`make signoff` of the head has not been run to the end.
+sessions, and a threshold swap of cells within 5 ps of setup (flow/lib/vt_swap.tcl). A clean clone of 2e174d4 built
+to GDS gave both levels' databases byte-identical to the signed-off ones (runs/top-mends.rst); the sign-off run
+was not repeated on that build.
 
 The release 1.1 run below describes the top before the mends. In the tables, rows that name the mended top give
 its figures; the partition's are release 1.1's, which the mended-top run used unchanged.
@@ -116,8 +116,9 @@ Closed in release 1.1 against release 1.0:
 
 Open:
 
-- The mended top's layout (runs/top-mends.rst) was built over four passes whose flow changed between them, with
-  earlier databases kept by touching them; a clean-checkout `make signoff` of the head has not been run to the end.
+- No single unattended clean-checkout `make signoff` has run end to end since release 1.1. For the mended top, a
+  clean build to GDS reproduced the signed-off databases byte for byte, and sign-off and the own checks ran on
+  those (runs/top-mends.rst).
 - Top outline: 117,756 um2 against 95,000, after three floorplans within the goal failed to route, and the top's
   utilization (17.3%), which follows it. Both have rows in signoff/pending, and `make signoff` ends with exit 2
   on the utilization check.
